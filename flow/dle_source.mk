@@ -1,0 +1,52 @@
+# dle_source partition
+
+DLE_SOURCE_CONFIG := $(CURDIR)/flow/dle_source/config.mk
+DLE_SOURCE_BUILD := $(CURDIR)/build/dle_source
+DLE_SOURCE_RESULTS := $(DLE_SOURCE_BUILD)/results/ihp-sg13g2/dle_source/base
+DLE_SOURCE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(DLE_SOURCE_CONFIG) WORK_HOME=$(DLE_SOURCE_BUILD) NUM_CORES=4
+
+.PHONY: dle_source-synth dle_source-floorplan dle_source-place
+
+dle_source-synth:
+	$(DLE_SOURCE_ORFS) synth
+
+dle_source-floorplan: dle_source-synth
+	$(DLE_SOURCE_ORFS) floorplan
+
+dle_source-place: dle_source-floorplan
+	$(DLE_SOURCE_ORFS) place
+
+# Liberty by corner, one corner a session
+DLE_SOURCE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+DLE_SOURCE_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+DLE_SOURCE_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+DLE_SOURCE_TOOL_ENV = DLE_ROOT=$(CURDIR) DLE_FLOW=$(CURDIR)/flow/dle_source FLOW_HOME=$(FLOW_HOME) \
+	DLE_REVIEW_RESULTS=$(DLE_SOURCE_RESULTS)
+
+# Review of the placed partition at the slow corner
+.PHONY: dle_source-review
+dle_source-review: dle_source-place
+	set -o pipefail; $(DLE_SOURCE_TOOL_ENV) DLE_REVIEW_LIBS="$(DLE_SOURCE_SLOW_LIBS)" \
+	DLE_REVIEW_REPORTS=$(DLE_SOURCE_BUILD)/review \
+	openroad -no_init -threads 4 -exit flow/dle_source/review.tcl 2>&1 | tee $(DLE_SOURCE_BUILD)/review.log
+
+# Timing views and abstract of the placed partition
+# Each corner gets its own session, since with several corners loaded every view takes the
+# slow corner's clock to output.
+.PHONY: dle_source-views
+dle_source-views: dle_source-place
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(DLE_SOURCE_SLOW_LIBS)" ;; \
+	    typ) libs="$(DLE_SOURCE_TYP_LIBS)" ;; \
+	    fast) libs="$(DLE_SOURCE_FAST_LIBS)" ;; \
+	  esac; \
+	  $(DLE_SOURCE_TOOL_ENV) DLE_VIEW_CORNER=$$corner DLE_VIEW_LIBS="$$libs" \
+	  DLE_VIEW_ODB=$(DLE_SOURCE_RESULTS)/3_place.odb DLE_VIEW_DIR=$(DLE_SOURCE_BUILD)/abstract \
+	  openroad -no_init -threads 4 -exit flow/dle_source/views.tcl \
+	    > $(DLE_SOURCE_BUILD)/views_$$corner.log 2>&1 || exit 1; \
+	done
