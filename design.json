@@ -29,7 +29,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/noumea_dle.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "dle_source"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/noumea_dle/config.mk", "sdc": ["constraints/noumea_dle_func.sdc"]},
   "goal": null,

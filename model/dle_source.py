@@ -7,6 +7,7 @@ MASK16 = (1 << 16) - 1
 MASK20 = (1 << 20) - 1
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
+MASK64 = (1 << 64) - 1
 
 # Registers from smp_data to rot_data, coef_load to rot_data, screen_phase to rot_data
 LATENCY = 17
@@ -14,8 +15,11 @@ EPOCH_LATENCY = 18
 SCREEN_LATENCY = 9
 
 DELAY_MAX = 1880 << 35
-DELAY_SHIFTS = (16, 16, 16)
-PHASE_SHIFTS = (0, 16, 16)
+
+# Guard bits below each order's coefficient LSB; only the delay a0 keeps them
+GUARD = 16
+DELAY_VALUE_GUARD = 16
+PHASE_VALUE_GUARD = 0
 
 
 def signed(value, bits):
@@ -119,16 +123,28 @@ def clamp_delay(a0):
     return (value >> 35) & MASK11, (value >> 19) & MASK16, 0
 
 
-def step_accumulators(acc, shifts):
+# Accumulator orders a0 .. a3 with a1 and a2 64 bits wide and a0 48 + value_guard bits
+def step_accumulators(acc, value_guard):
     a0, a1, a2, a3 = acc
-    n0 = (a0 + (signed(a1, 48) >> shifts[0])) & MASK48
-    n1 = (a1 + (signed(a2, 48) >> shifts[1])) & MASK48
-    n2 = (a2 + (signed(a3, 48) >> shifts[2])) & MASK48
+    n0 = (a0 + (signed(a1, 64) >> GUARD)) & ((1 << (48 + value_guard)) - 1)
+    n1 = (a1 + (signed(a2, 64) >> GUARD)) & MASK64
+    n2 = (a2 + signed(a3, 48)) & MASK64
     return [n0, n1, n2, a3]
 
 
 def words(bus):
     return [(bus >> (48 * i)) & MASK48 for i in range(4)]
+
+
+def load_accumulators(bus, value_guard):
+    c0, c1, c2, c3 = words(bus)
+    return [c0 << value_guard, c1 << GUARD, c2 << GUARD, c3]
+
+
+# Signed overflow of the delay a0 add
+def delay_overflow(acc):
+    total = signed(acc[0], 64) + (signed(acc[1], 64) >> GUARD)
+    return int(total != signed(total, 64))
 
 
 # Pin-level model, one step() per rising clk edge
@@ -138,7 +154,8 @@ class DleSource:
         self.reset()
 
     def reset(self):
-        # boundary registers
+        # boundary registers, the reset register holding an asserted rst_n
+        self.rst_n = 0
         self.smp_valid = 0
         self.smp_data = 0
         self.load = 0
@@ -203,7 +220,8 @@ class DleSource:
         return {"rot_valid": self.running[16], "rot_data": self.rot_data, "ctrl_flag": self.flag}
 
     def step(self, pins):
-        run = pins.get("rst_n", 1)
+        rst_n = pins.get("rst_n", 1) & 1
+        run = rst_n if pins.get("test_mode", 0) & 1 else self.rst_n
 
         # output register and rotator
         rot_data = pack_rot(*self.r3) if self.running[15] else 0
@@ -236,7 +254,7 @@ class DleSource:
         s_prod = (quadrant, entry[0], entry[1], offset * entry[2], offset * entry[3])
         s_rom = (self.phi >> 18, SINE_TABLE[(self.phi >> 10) & 0xFF], (self.phi & 0x3FF) - 512)
         phi = (self.phase_line[7] + (self.screen << 4)) & MASK20
-        phase_line = [self.phase_acc[0] >> 28] + self.phase_line[:7]
+        phase_line = [(self.phase_acc[0] >> (PHASE_VALUE_GUARD + 28)) & MASK20] + self.phase_line[:7]
 
         # Farrow, one channel at a time
         mu_high = [m >> 8 for m in self.mu]
@@ -282,19 +300,17 @@ class DleSource:
         self.memory[bank][self.write_index >> 2] = self.smp_data if self.smp_valid else 0
 
         # delay clamp
-        k, mu[0], clamped = clamp_delay(self.delay_acc[0])
+        k, mu[0], clamped = clamp_delay(self.delay_acc[0] >> DELAY_VALUE_GUARD)
 
         # accumulators
         if self.load:
-            delay_acc = words(self.coef_delay)
-            phase_acc = words(self.coef_phase)
+            delay_acc = load_accumulators(self.coef_delay, DELAY_VALUE_GUARD)
+            phase_acc = load_accumulators(self.coef_phase, PHASE_VALUE_GUARD)
             overflow = 0
         else:
-            delay_acc = step_accumulators(self.delay_acc, DELAY_SHIFTS)
-            phase_acc = step_accumulators(self.phase_acc, PHASE_SHIFTS)
-            addend = signed(self.delay_acc[1], 48) >> 16
-            total = signed(self.delay_acc[0], 48) + addend
-            overflow = int(total != signed(total, 48))
+            delay_acc = step_accumulators(self.delay_acc, DELAY_VALUE_GUARD)
+            phase_acc = step_accumulators(self.phase_acc, PHASE_VALUE_GUARD)
+            overflow = delay_overflow(self.delay_acc)
         flag = int((self.flag and not self.clear) or self.clamped or self.overflow)
 
         # commit datapath registers
@@ -312,6 +328,7 @@ class DleSource:
         self.oldest, self.tap_valid, self.k = oldest, tap_valid, k
 
         # commit boundary registers
+        self.rst_n = rst_n
         self.smp_valid = pins.get("smp_valid", 0) & 1
         self.smp_data = pins.get("smp_data", 0) & MASK32
         self.load = pins.get("coef_load", 0) & 1

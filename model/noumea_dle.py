@@ -129,7 +129,6 @@ class NoumeaDle:
         for source in self.sources:
             source.reset()
         self.source_out = [self.sources[s].outputs() for s in range(SOURCES)]
-        self.source_reset_pipe = 0
         self.source_reset_n = 0
         self.running = 0
 
@@ -435,8 +434,7 @@ class NoumeaDle:
         self.hop_data = list(self.west_data)
         self.west_valid = [(in_valid >> s) & 1 for s in range(SOURCES)]
         self.west_data = [(in_data >> (32 * s)) & MASK32 for s in range(SOURCES)]
-        self.source_reset_n = self.source_reset_pipe
-        self.source_reset_pipe = 1
+        self.source_reset_n = 1
         self.running = 1
 
         return self.out_valid, self.out_data

@@ -26,6 +26,8 @@ module dle_source (
   logic [191:0] coef_phase_q;
   logic [15:0]  screen_phase_q;
   logic         flag_clear_q;
+  logic         rst_n_q;
+  logic         core_rst_n;
 
   logic [47:0]  delay_value;
   logic [47:0]  phase_value;
@@ -49,6 +51,15 @@ module dle_source (
   logic signed [16:0] rotated_q;
   logic [16:0]  running;
 
+  // Register the reset at the boundary
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // Take the reset from the port in test mode, so that no value shifted
+  // through rst_n_q can reset the partition during scan shift
+  assign core_rst_n = test_mode ? rst_n : rst_n_q;
+
   // Register the inputs at the boundary
   always_ff @(posedge clk) begin
     smp_valid_q <= smp_valid;
@@ -62,12 +73,10 @@ module dle_source (
 
   // Step the delay and phase polynomials
   dle_poly_accumulator #(
-    .SHIFT1 (16),
-    .SHIFT2 (16),
-    .SHIFT3 (16)
+    .VALUE_GUARD (16)
   ) u_delay (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (core_rst_n),
     .load     (coef_load_q),
     .coef     (coef_delay_q),
     .value    (delay_value),
@@ -75,12 +84,10 @@ module dle_source (
   );
 
   dle_poly_accumulator #(
-    .SHIFT1 (0),
-    .SHIFT2 (16),
-    .SHIFT3 (16)
+    .VALUE_GUARD (0)
   ) u_phase (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (core_rst_n),
     .load     (coef_load_q),
     .coef     (coef_phase_q),
     .value    (phase_value),
@@ -90,7 +97,7 @@ module dle_source (
   // Clamp the applied delay
   dle_delay_clamp u_clamp (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (core_rst_n),
     .value    (delay_value),
     .whole    (delay_whole),
     .fraction (delay_fraction),
@@ -99,7 +106,7 @@ module dle_source (
 
   // Hold the sticky flag, an event in the clearing cycle wins
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       ctrl_flag <= 1'b0;
     end else begin
       ctrl_flag <= (ctrl_flag && !flag_clear_q) || clamped || delay_overflow;
@@ -109,7 +116,7 @@ module dle_source (
   // Store samples and read the four taps
   dle_ring_buffer u_ring (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .smp_valid   (smp_valid_q),
     .smp_data    (smp_data_q),
     .delay_whole (delay_whole),
@@ -187,7 +194,7 @@ module dle_source (
 
   // Mark the pipeline filled after reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       running <= '0;
     end else begin
       running <= {running[15:0], 1'b1};
@@ -196,7 +203,7 @@ module dle_source (
 
   // Register the outputs, zero until the first sample arrives
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       rot_data <= '0;
     end else if (running[15]) begin
       rot_data <= {rotated_i, rotated_q};

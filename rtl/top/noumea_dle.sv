@@ -31,7 +31,6 @@ module noumea_dle #(
   logic         core_reset_sync_n;
   logic         core_reset_q;
   logic         core_rst_n;
-  logic         source_reset_pipe;
   logic [3:0]   source_reset_q;
   logic [3:0]   source_rst_n;
   logic         running;
@@ -104,10 +103,10 @@ module noumea_dle #(
   );
 
   // Pipeline the released reset to the top logic and to each partition
+  // The partition registers its rst_n pin once more, so one top flop is enough here.
   always_ff @(posedge clk) begin
     core_reset_q <= core_reset_sync_n;
-    source_reset_pipe <= core_reset_q;
-    source_reset_q <= {4{source_reset_pipe}};
+    source_reset_q <= {4{core_reset_q}};
   end
 
   // Bypass every reset flop in scan
