@@ -10,3 +10,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 puts "dle_source: released $released channel density limits"
+
+# Connect the supplies of the cells that repair added
+global_connect
+puts "dle_source: supplies connected after repair"
