@@ -251,7 +251,7 @@ class NoumeaDle:
         target = self._decode(addr & 0xFFFF)
         error = target is None or target[0] in ("id", "epoch_count")
         if not error and target[0] in ("coef", "pierce"):
-            error = bool(self.armed)
+            error = self._shadow_busy()
         self._queue(("write", target, data & MASK32, strb & 0xF, error))
         return int(error)
 
@@ -270,6 +270,10 @@ class NoumeaDle:
             value = self._register_value(kind)
         self._queue(("read", target, 0, 0, False))
         return value, 0
+
+    def _shadow_busy(self):
+        # Shadow writes wait from arming until the pierce points have loaded
+        return bool(self.armed or self.load or self.pierce_delay[0] or self.pierce_delay[1] or self.pierce_load)
 
     # Clock
 
@@ -293,7 +297,7 @@ class NoumeaDle:
                 elif kind == "status":
                     if op[3] & 1:
                         clear_mask = op[2] & 0xF
-                elif kind in ("coef", "pierce") and not self.armed:
+                elif kind in ("coef", "pierce") and not self._shadow_busy():
                     shadow_op = op
 
         # Partitions see the pins driven by the current registers

@@ -20,6 +20,7 @@ module noumea_dle_tb;
 
   // clk and pclk return to the same phase after this many pclk cycles (2,000 clk cycles)
   localparam int PHASE_REPEAT = 851;
+  localparam int PHASE_REPEAT_EDGES = 2000;
 
   // Program operations
   localparam logic [7:0] OP_END = 8'd0;
@@ -32,6 +33,8 @@ module noumea_dle_tb;
   localparam logic [7:0] OP_QUIET = 8'd7;
   localparam logic [7:0] OP_NOTE = 8'd8;
   localparam logic [7:0] OP_SAME_CYCLE = 8'd9;
+  localparam logic [7:0] OP_FIND_LANDING = 8'd10;
+  localparam logic [7:0] OP_LOAD_WINDOW = 8'd11;
 
   // Operation flags
   localparam int FLAG_ERROR = 0;
@@ -630,34 +633,56 @@ module noumea_dle_tb;
     apb_transfer(1'b1, address, data, 4'b1111, read_data, error, waits, aborted);
   endtask
 
+  // Aligned writes, all at the phase of one calibrated write
+  int aligned_landing = -1;
+  int aligned_pclk_edge = 0;
+  int aligned_slots = 0;
+  real aligned_phase = -1.0;
+
   // Find the clk edge at which a register write takes effect from a control write that turns the
-  // output on, then repeat the transfer at the same clock phase as commits, with a tick in the
-  // cycle of the commit (no load) and in the next one (load).
-  task automatic same_cycle_tick(logic [31:0] control, int output_delay);
-    int start_edge;
-    int landing;
-    int count;
+  // output on. Later writes started a whole number of phase repeats after it land a whole number of
+  // repeats later.
+  task automatic find_landing(logic [31:0] control, int output_delay);
     bit error;
-    real phase;
-    logic [31:0] value;
-    phase = -1.0;
+    aligned_phase = -1.0;
+    aligned_slots = 0;
     while (psel) @(posedge pclk);
     repeat (12) @(posedge pclk);
     if (out_data != 32'd0) fail("output not idle before the control write");
-    start_edge = pclk_edges;
+    aligned_pclk_edge = pclk_edges;
     first_output_edge = 0;
-    aligned_write(start_edge, 16'h0004, control, error, phase);
+    aligned_write(aligned_pclk_edge, 16'h0004, control, error, aligned_phase);
     if (error) fail("control write refused");
     while (first_output_edge <= 0) @(cycle_done);
-    landing = first_output_edge - output_delay;
+    aligned_landing = first_output_edge - output_delay;
     first_output_edge = -1;
-    $display("note: control write took effect at clk edge %0d", landing);
+    $display("note: control write took effect at clk edge %0d", aligned_landing);
+  endtask
+
+  // Make the next aligned write, with a tick forced tick_offset edges before it lands
+  task automatic next_aligned_write(logic [15:0] address, logic [31:0] data, int tick_offset, output bit error);
+    int landing;
+    if (aligned_landing < 0) fail("aligned write before the landing was found");
+    aligned_slots++;
+    landing = aligned_landing + aligned_slots * PHASE_REPEAT_EDGES;
+    forced_tick_edge = landing - tick_offset;
+    aligned_write(aligned_pclk_edge + aligned_slots * PHASE_REPEAT, address, data, error, aligned_phase);
+    while (edges <= landing - tick_offset + 1) @(posedge clk);
+    forced_tick_edge = -1;
+  endtask
+
+  // Repeat the control write's transfer as commits, with a tick in the cycle of the commit (no load)
+  // and in the next one (load)
+  task automatic same_cycle_tick(logic [31:0] control, int output_delay);
+    int count;
+    bit error;
+    logic [31:0] value;
+    find_landing(control, output_delay);
     peek(16'h0010, value);
     count = int'(value[15:0]);
 
     // Tick in the cycle in which the commit executes
-    forced_tick_edge = landing + 2000 - 1;
-    aligned_write(start_edge + PHASE_REPEAT, 16'h0008, 32'd1, error, phase);
+    next_aligned_write(16'h0008, 32'd1, 1, error);
     if (error) fail("commit refused");
     peek(16'h0008, value);
     if (value[0] != 1'b1) fail("a tick in the cycle of the commit write loaded the set");
@@ -666,14 +691,46 @@ module noumea_dle_tb;
     apb_write(16'h0008, 32'd0, 4'b1111, 8'd0, 32'd0);
 
     // Tick in the cycle after it
-    forced_tick_edge = landing + 4000;
-    aligned_write(start_edge + 2 * PHASE_REPEAT, 16'h0008, 32'd1, error, phase);
+    next_aligned_write(16'h0008, 32'd1, 0, error);
     if (error) fail("commit refused");
     peek(16'h0008, value);
     if (value[0] != 1'b0) fail("a tick in the cycle after the commit write did not load the set");
     peek(16'h0010, value);
     if (int'(value[15:0]) != count + 1) fail($sformatf("epoch count %0d after a tick in the next cycle", value[15:0]));
-    forced_tick_edge = -1;
+  endtask
+
+  // Arm, then make one shadow write that lands tick_offset edges after the edge that samples a
+  // loading tick. The committed set must load whatever the write's answer, and a refused write
+  // must leave the register as committed.
+  task automatic load_window_write(logic [15:0] address, logic [31:0] data, logic [31:0] committed,
+                                   int tick_offset, logic [7:0] flags);
+    int count;
+    bit error;
+    logic [31:0] value;
+    logic [31:0] want;
+    peek(16'h0010, value);
+    count = int'(value[15:0]);
+    apb_write(16'h0008, 32'd1, 4'b1111, 8'd0, 32'd0);
+
+    // Write into the load window
+    next_aligned_write(address, data, tick_offset, error);
+    $display("note: shadow write %04x lands %0d edges after the tick, PSLVERR %0d", address, tick_offset, error);
+    if (error != flags[FLAG_ERROR])
+      fail($sformatf("shadow write %04x %0d edges after the tick: PSLVERR %0d, expected %0d", address,
+                     tick_offset, error, flags[FLAG_ERROR]));
+
+    // Check the load and the register
+    peek(16'h0008, value);
+    if (value[0] != 1'b0) fail($sformatf("tick before shadow write %04x did not load the set", address));
+    peek(16'h0010, value);
+    if (int'(value[15:0]) != ((count + 1) & 16'hFFFF))
+      fail($sformatf("epoch count %0d after a tick, expected %0d", value[15:0], (count + 1) & 16'hFFFF));
+    want = flags[FLAG_ERROR] ? committed : data;
+    peek(address, value);
+    if (value != want) fail($sformatf("shadow %04x holds %08x after the load, expected %08x", address, value, want));
+
+    // Restore the committed word for the next load
+    apb_write(address, committed, 4'b1111, 8'd0, 32'd0);
   endtask
 
   // Run the program of the test
@@ -726,6 +783,8 @@ module noumea_dle_tb;
         OP_SWEEP: sweep(select[0], address, data, mask, flags, int'(aux));
         OP_QUIET: quiet = flags[0];
         OP_SAME_CYCLE: same_cycle_tick(data, int'(aux));
+        OP_FIND_LANDING: find_landing(data, int'(aux));
+        OP_LOAD_WINDOW: load_window_write(address, data, mask, int'(aux), flags);
         OP_NOTE: begin
           $display("note: step %0d at index %0d", data, current_index);
           if (flags[0]) $display("FIGURE sustained_start_ns %0.1f", $realtime);

@@ -18,6 +18,7 @@ module dle_epoch_control (
   output logic [3:0]  source_en,
   output logic [1:0]  shift,
   output logic        armed,
+  output logic        shadow_busy,
   output logic [15:0] epoch_count,
   output logic [3:0]  status
 );
@@ -75,6 +76,9 @@ module dle_epoch_control (
       pierce_load <= {4{pierce_delay[1]}};
     end
   end
+
+  // Hold shadow writes off from arming until the pierce points have loaded
+  assign shadow_busy = armed | coef_load[0] | pierce_delay[0] | pierce_delay[1] | pierce_load[0];
 
   // Write the control fields
   always_ff @(posedge clk or negedge rst_n) begin

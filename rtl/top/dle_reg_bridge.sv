@@ -11,7 +11,7 @@ module dle_reg_bridge (
   output logic        ack,
   output logic [31:0] resp_data,
   output logic        resp_error,
-  input  logic        armed,
+  input  logic        shadow_busy,
   input  logic [31:0] register_data [5],
   input  logic [31:0] bank_data [4],
   input  logic [31:0] tropo_capture,
@@ -108,9 +108,9 @@ module dle_reg_bridge (
 
   assign screen_index = addr[10:2];
 
-  // Refuse shadow writes while armed
+  // Refuse shadow writes while armed or loading
   assign execute = state == EXECUTE;
-  assign refused = sel_shadow && write && armed;
+  assign refused = sel_shadow && write && shadow_busy;
   assign control_write = execute && write && sel_register[1];
   assign commit_write = execute && write && sel_register[2];
   assign status_write = execute && write && sel_register[3];
@@ -119,7 +119,7 @@ module dle_reg_bridge (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      bank_write[s] = execute && write && sel_bank[s] && !armed;
+      bank_write[s] = execute && write && sel_bank[s] && !shadow_busy;
     end
   end
 

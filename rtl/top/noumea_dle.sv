@@ -75,6 +75,7 @@ module noumea_dle #(
   logic [3:0]   source_en;
   logic [1:0]   shift;
   logic         armed;
+  logic         shadow_busy;
   logic [15:0]  epoch_count;
   logic [3:0]   status;
 
@@ -170,7 +171,7 @@ module noumea_dle #(
     .ack            (ack),
     .resp_data      (resp_data),
     .resp_error     (resp_error),
-    .armed          (armed),
+    .shadow_busy    (shadow_busy),
     .register_data  (register_data),
     .bank_data      (bank_data),
     .tropo_capture  (tropo_capture),
@@ -213,6 +214,7 @@ module noumea_dle #(
     .source_en       (source_en),
     .shift           (shift),
     .armed           (armed),
+    .shadow_busy     (shadow_busy),
     .epoch_count     (epoch_count),
     .status          (status)
   );
