@@ -1,0 +1,37 @@
+# noumea_dle top level
+
+NOUMEA_DLE_CONFIG := $(CURDIR)/flow/noumea_dle/config.mk
+NOUMEA_DLE_BUILD := $(CURDIR)/build/noumea_dle
+NOUMEA_DLE_RESULTS := $(NOUMEA_DLE_BUILD)/results/ihp-sg13g2/noumea_dle/base
+NOUMEA_DLE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(NOUMEA_DLE_CONFIG) WORK_HOME=$(NOUMEA_DLE_BUILD) NUM_CORES=4
+
+# Partition outline for the placeholder, from the partition flow's die
+DLE_SOURCE_DIE = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/dle_source/config.mk)
+
+.PHONY: noumea_dle-synth noumea_dle-floorplan noumea_dle-place noumea_dle-early noumea_dle-picture
+
+# Write the partition placeholder views, used until the partition abstract exists
+$(NOUMEA_DLE_BUILD)/placeholder/dle_source.lef: flow/noumea_dle/placeholder.tcl flow/dle_source/config.mk
+	tclsh flow/noumea_dle/placeholder.tcl $(NOUMEA_DLE_BUILD)/placeholder \
+		$(word 3,$(DLE_SOURCE_DIE)) $(word 4,$(DLE_SOURCE_DIE))
+
+noumea_dle-synth: $(NOUMEA_DLE_BUILD)/placeholder/dle_source.lef
+	$(NOUMEA_DLE_ORFS) synth
+
+noumea_dle-floorplan: noumea_dle-synth
+	$(NOUMEA_DLE_ORFS) floorplan
+
+# Place, then repair setup and hold once on the legal placement
+noumea_dle-place: noumea_dle-floorplan
+	$(NOUMEA_DLE_ORFS) place place_repair_timing
+
+# Hold the synthesised netlist's constraints to the locked limits
+noumea_dle-early: noumea_dle-synth
+	$(SIGNOFF) run signoff/noumea_dle.toml --early $(NOUMEA_DLE_RESULTS)/1_2_yosys.v
+
+# Save a picture of the placed top
+noumea_dle-picture: noumea_dle-place
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(NOUMEA_DLE_RESULTS)/3_6_place_repair_timing.odb \
+		PICTURE_FILE=$(NOUMEA_DLE_BUILD)/noumea_dle_place.png \
+		openroad -no_init -threads 4 -exit flow/noumea_dle/picture.tcl
