@@ -12,6 +12,16 @@ module dle_pierce (
 );
 
   logic [31:0] rate;
+  logic [31:0] next_pos;
+
+  // Step the position with a prefix adder, since the loop closes in one cycle
+  dle_prefix_adder #(
+    .WIDTH (32)
+  ) u_step (
+    .a   (pos),
+    .b   (rate),
+    .sum (next_pos)
+  );
 
   // Load on the epoch, otherwise step by the rate
   always_ff @(posedge clk or negedge rst_n) begin
@@ -24,7 +34,7 @@ module dle_pierce (
       rate <= shadow_rate;
       weight <= shadow_weight;
     end else begin
-      pos <= pos + rate;
+      pos <= next_pos;
     end
   end
 

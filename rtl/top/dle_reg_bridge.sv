@@ -19,7 +19,8 @@ module dle_reg_bridge (
   output logic        write,
   output logic [31:0] wdata,
   output logic [3:0]  strb,
-  output logic [4:0]  word,
+  output logic [4:0]  decode_word,
+  output logic        decode_stage,
   output logic [8:0]  screen_index,
   output logic        control_write,
   output logic        commit_write,
@@ -50,7 +51,6 @@ module dle_reg_bridge (
   logic        decode_error;
   logic [4:0]  decode_register;
   logic [3:0]  decode_bank;
-  logic [4:0]  decode_word;
   logic        sel_error;
   logic [4:0]  sel_register;
   logic [3:0]  sel_bank;
@@ -102,11 +102,13 @@ module dle_reg_bridge (
       sel_bank <= decode_error ? 4'd0 : decode_bank;
       sel_shadow <= !decode_error && (is_coef || is_pierce);
       sel_screen <= decode_error ? 2'd0 : {is_screen && addr[11], is_screen && !addr[11]};
-      word <= decode_word;
     end
   end
 
   assign screen_index = addr[10:2];
+
+  // Let each bank register its own copy of the decoded word
+  assign decode_stage = state == DECODE;
 
   // Refuse shadow writes while armed or loading
   assign execute = state == EXECUTE;

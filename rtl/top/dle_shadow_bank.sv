@@ -5,7 +5,8 @@ module dle_shadow_bank (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         write_en,
-  input  logic [4:0]   word,
+  input  logic [4:0]   decode_word,
+  input  logic         decode_stage,
   input  logic [31:0]  wdata,
   input  logic [3:0]   strb,
   output logic [191:0] coef_delay,
@@ -20,6 +21,15 @@ module dle_shadow_bank (
   logic [47:0] delay [4];
   logic [47:0] phase [4];
   logic [31:0] read_mux;
+  logic [4:0]  word;
+
+  // Register the decoded word beside the bank
+  // The read mux then starts from a local register, not from the bridge across the band.
+  always_ff @(posedge clk) begin
+    if (decode_stage) begin
+      word <= decode_word;
+    end
+  end
 
   // Gate the bank on its write enable
   dle_clock_gate u_gate (

@@ -59,7 +59,8 @@ module noumea_dle #(
   logic         write;
   logic [31:0]  wdata;
   logic [3:0]   strb;
-  logic [4:0]   word;
+  logic [4:0]   decode_word;
+  logic         decode_stage;
   logic [8:0]   screen_index;
   logic         control_write;
   logic         commit_write;
@@ -179,7 +180,8 @@ module noumea_dle #(
     .write          (write),
     .wdata          (wdata),
     .strb           (strb),
-    .word           (word),
+    .decode_word    (decode_word),
+    .decode_stage   (decode_stage),
     .screen_index   (screen_index),
     .control_write  (control_write),
     .commit_write   (commit_write),
@@ -226,7 +228,8 @@ module noumea_dle #(
       .rst_n         (core_rst_n),
       .scan_en       (scan_en),
       .write_en      (bank_write[s]),
-      .word          (word),
+      .decode_word   (decode_word),
+      .decode_stage  (decode_stage),
       .wdata         (wdata),
       .strb          (strb),
       .coef_delay    (coef_delay[s]),
