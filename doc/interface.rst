@@ -310,6 +310,10 @@ While ``presetn`` holds the APB side in reset, ``pready``, ``pslverr`` and
 keeps processing samples, epochs and its own registers, and completes any
 access that it had already taken. After ``presetn`` rises, the first access
 waits at most two ``pclk`` cycles for the port and then completes normally.
+When ``presetn`` rises clear of a ``pclk`` edge, the port takes its first
+request at the fourth edge after the rise, so an access whose setup phase ends
+at the first edge has exactly two more wait states than one started on an idle
+port at the same phase of ``clk``.
 
 Access cut by a reset
 ---------------------

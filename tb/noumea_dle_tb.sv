@@ -35,6 +35,7 @@ module noumea_dle_tb;
   localparam logic [7:0] OP_SAME_CYCLE = 8'd9;
   localparam logic [7:0] OP_FIND_LANDING = 8'd10;
   localparam logic [7:0] OP_LOAD_WINDOW = 8'd11;
+  localparam logic [7:0] OP_FIRST_AFTER_PRESETN = 8'd12;
 
   // Operation flags
   localparam int FLAG_ERROR = 0;
@@ -733,6 +734,54 @@ module noumea_dle_tb;
     apb_write(address, committed, 4'b1111, 8'd0, 32'd0);
   endtask
 
+  task automatic wait_pclk_edge(int target);
+    if (pclk_edges >= target) fail($sformatf("pclk edge %0d already passed", target));
+    do begin
+      @(posedge pclk);
+      #0.5;
+    end while (pclk_edges < target);
+  endtask
+
+  // Read once on an idle port, then again in the first pclk cycle after a presetn pulse that ends
+  // one phase repeat later. The port takes the second request at the fourth pclk edge after presetn
+  // rises, two edges later than the first, so both requests start at the same phase of clk.
+  task automatic first_after_presetn(logic [15:0] address, logic [31:0] value);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int idle_waits;
+    int waits;
+    int origin;
+    real phase;
+
+    // Time the access on the idle port
+    while (psel) @(posedge pclk);
+    wait_pclk_edge(pclk_edges + 2);
+    origin = pclk_edges;
+    phase = $realtime - clk_rise_time;
+    wait_pclk_edge(origin + 2);
+    apb_transfer(1'b0, address, 32'd0, 4'b0000, read_data, error, idle_waits, aborted);
+    if (error || aborted || read_data != value)
+      fail($sformatf("read %04x on the idle port: PSLVERR %0d, %08x", address, error, read_data));
+
+    // Pulse presetn and release it at the phase of the origin
+    wait_pclk_edge(origin + PHASE_REPEAT - 10);
+    assert_resets(1'b0, 1'b1);
+    wait_pclk_edge(origin + PHASE_REPEAT);
+    release_resets(1'b0, 1'b1, RESET_LENGTH, 0);
+    if ($realtime - clk_rise_time > phase + 0.0005 || $realtime - clk_rise_time < phase - 0.0005)
+      fail("clk and pclk do not return to the same phase; the periods must be 8.510 ns and 20 ns");
+
+    // Read in the first cycle
+    apb_transfer(1'b0, address, 32'd0, 4'b0000, read_data, error, waits, aborted);
+    $display("note: read %04x has %0d wait states on the idle port and %0d just after presetn", address,
+             idle_waits, waits);
+    if (error || aborted || read_data != value)
+      fail($sformatf("read %04x after presetn: PSLVERR %0d, %08x", address, error, read_data));
+    if (waits != idle_waits + 2)
+      fail($sformatf("read %04x after presetn: %0d wait states, expected %0d", address, waits, idle_waits + 2));
+  endtask
+
   // Run the program of the test
   initial begin
     logic [191:0] op;
@@ -785,6 +834,7 @@ module noumea_dle_tb;
         OP_SAME_CYCLE: same_cycle_tick(data, int'(aux));
         OP_FIND_LANDING: find_landing(data, int'(aux));
         OP_LOAD_WINDOW: load_window_write(address, data, mask, int'(aux), flags);
+        OP_FIRST_AFTER_PRESETN: first_after_presetn(address, data);
         OP_NOTE: begin
           $display("note: step %0d at index %0d", data, current_index);
           if (flags[0]) $display("FIGURE sustained_start_ns %0.1f", $realtime);
