@@ -17,6 +17,18 @@ dle_source-floorplan: dle_source-synth
 dle_source-place: dle_source-floorplan
 	$(DLE_SOURCE_ORFS) place
 
+# Clock tree, routing and GDS, continuing from the placed database
+.PHONY: dle_source-cts dle_source-route dle_source-final
+
+dle_source-cts: dle_source-place
+	$(DLE_SOURCE_ORFS) cts
+
+dle_source-route: dle_source-cts
+	$(DLE_SOURCE_ORFS) route
+
+dle_source-final: dle_source-route
+	$(DLE_SOURCE_ORFS) finish
+
 # Liberty by corner, one corner a session
 DLE_SOURCE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -50,3 +62,26 @@ dle_source-views: dle_source-place
 	  openroad -no_init -threads 4 -exit flow/dle_source/views.tcl \
 	    > $(DLE_SOURCE_BUILD)/views_$$corner.log 2>&1 || exit 1; \
 	done
+
+# Timing views and abstract of the routed partition, from extracted wires
+.PHONY: dle_source-final-views
+dle_source-final-views: dle_source-final
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(DLE_SOURCE_SLOW_LIBS)" ;; \
+	    typ) libs="$(DLE_SOURCE_TYP_LIBS)" ;; \
+	    fast) libs="$(DLE_SOURCE_FAST_LIBS)" ;; \
+	  esac; \
+	  $(DLE_SOURCE_TOOL_ENV) DLE_VIEW_CORNER=$$corner DLE_VIEW_LIBS="$$libs" \
+	  DLE_VIEW_ODB=$(DLE_SOURCE_RESULTS)/6_final.odb DLE_VIEW_DIR=$(DLE_SOURCE_BUILD)/abstract_final \
+	  DLE_VIEW_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  openroad -no_init -threads 4 -exit flow/dle_source/views.tcl \
+	    > $(DLE_SOURCE_BUILD)/final_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# Picture of the routed partition
+.PHONY: dle_source-picture
+dle_source-picture: dle_source-final
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(DLE_SOURCE_RESULTS)/6_final.odb \
+	PICTURE_FILE=$(DLE_SOURCE_BUILD)/dle_source_routed.png \
+	openroad -no_init -threads 4 -exit flow/dle_source/picture.tcl > $(DLE_SOURCE_BUILD)/picture.log 2>&1

@@ -2,6 +2,12 @@
 include = "signoff/dle_source.limits.toml"
 design = "designs/dle_source.json"
 
+# Flow results
+[files]
+synth = "build/dle_source/results/ihp-sg13g2/dle_source/base/1_2_yosys.v"
+odb = "build/dle_source/results/ihp-sg13g2/dle_source/base/6_final.odb"
+gds = "build/dle_source/results/ihp-sg13g2/dle_source/base/6_final.gds"
+
 # Ring buffer banks
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

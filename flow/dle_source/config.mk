@@ -64,3 +64,14 @@ export PRE_DETAIL_PLACE_TCL = $(DLE_FLOW)/detail_place.tcl
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# Repair after the tree in a hook of our own, which reads the port budgets against it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DLE_FLOW)/cts.tcl
+
+# Repair margins
+export HOLD_SLACK_MARGIN = 0.08
+
+# Fill
+# Use plain fill cells only, since the decap cells' Metal1 breaks M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (1.08 V, 125 C) in the func mode, with 5% derates, 0.25 ns setup
+uncertainty, scan flops in place and an ideal clock, so every figure before
+the clock tree rests on placement parasitics and is an estimate. Hold is at
+the fast corner before the clock tree. Overflow is the global router's on the
+placed database. Area is standard-cell area without the SRAMs or partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - dle_source-place-1
+     - before b754962
+     - global placement
+     - not read
+     - not read
+     - not read
+     - 2,453
+     - not run
+     - about 39,000
+     - not read
+   * - dle_source-place-2
+     - b754962
+     - detailed placement
+     - +0.757
+     - 0.00
+     - -0.088
+     - 0
+     - not run
+     - 39,446
+     - 521,399
+   * - dle_source-place-3
+     - 3f1ea1e
+     - detailed placement
+     - +0.735
+     - 0.00
+     - not read
+     - 0
+     - not run
+     - 42,499
+     - 552,254
+   * - noumea_dle-place-1
+     - 7ab382a
+     - placement, before repair
+     - -4.40
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+   * - noumea_dle-place-4
+     - f1d6e4f
+     - placement and one repair
+     - -1.04
+     - -15.79
+     - 0.00
+     - not run
+     - not run
+     - 35,152
+     - 575,179
+
+The records below give the cause and the fix behind each change.
+
+- dle_source-place.rst: the SRAM column, its pin channels and the partition's
+  placed timing.
+- noumea_dle-place.rst: the band, the interpolator fences and the top's
+  placed timing.
