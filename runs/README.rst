@@ -72,9 +72,32 @@ placed database. Area is standard-cell area without the SRAMs or partitions.
      - 35,152
      - 575,179
 
+   * - noumea_dle-place-5
+     - 66f7ed5
+     - placement and one repair
+     - -0.412
+     - -7.96
+     - not read
+     - see record
+     - not run
+     - 35,240
+     - 570,897
+   * - dle_source-route-1
+     - e59df08
+     - routed, GDS, signoff timing, layout, logic and decks
+     - +0.250
+     - 0.00
+     - +0.067
+     - 0
+     - 0 (router), DRC deck clean
+     - 43,958
+     - not read
+
 The records below give the cause and the fix behind each change.
 
 - dle_source-place.rst: the SRAM column, its pin channels and the partition's
   placed timing.
 - noumea_dle-place.rst: the band, the interpolator fences and the top's
   placed timing.
+- dle_source-route.rst: the partition's clock tree, routing and first
+  sign-off.

@@ -1,0 +1,64 @@
+noumea_dle placement
+====================
+
+The top was placed five times with the partition as a macro from the
+abstract of its placement (build/dle_source/abstract/). Commands:
+``make noumea_dle-place`` and ``make noumea_dle-review``.
+
+Interpolator spread (runs 1 to 4)
+---------------------------------
+
+In runs 1 to 3 the worst paths were the one-cycle plasma weighting multiply
+of the screen interpolators (``plasma_product4``): the placer spread each
+unit's logic up to 3 mm along the band, between the screen SRAMs in the
+middle and the shadow banks above each partition. Run 1 (``PSI_COUNT`` 4,
+heavy routing derates seen by the placer) read -4.40 ns before repair, run 2
+(light derates during placement, repair afterwards) -2.45 ns and run 3
+(``PSI_COUNT`` 2, placement density 0.70) -3.04 ns. Run 4 fenced each
+interpolator beside its screen SRAM, which brought the worst slack to
+-1.04 ns. Timing-driven global placement is off because it stopped with
+RSZ-2008 inside the fences, and the fences are released before repair
+because the detailed placer failed on them.
+
+Pierce loop and bank read path (run 5)
+--------------------------------------
+
+Run 4's worst paths were RTL structure::
+
+  g_bank[1].u_pierce.pos[30]$_DFF_PN0_/D (sg13g2_sdfrbpq_2)    7.92    8.96   -1.04 (VIOLATED)
+  g_bank[2].u_pierce.pos[31]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    7.91    8.61   -0.70 (VIOLATED)
+  g_bank[3].u_shadow_bank.read_data[8]$_DFF_P_/D (sg13g2_sdfrbpq_1)    7.64    8.19   -0.55 (VIOLATED)
+
+The 32-bit pierce step was a plain add in a one-cycle loop, and the APB read
+mux of each shadow bank started from the bridge's decode register across the
+band. The pierce step now uses the prefix adder, and each bank registers its
+own copy of the decoded word. Behaviour is unchanged (the bench passes with
+the same figures).
+
+=============================  ==========  ==========
+figure                         run 4       run 5
+=============================  ==========  ==========
+top cells                      35,152      35,240
+standard-cell area (um2)       575,179     570,897
+worst setup slack, slow (ns)   -1.04       -0.412
+total negative slack (ns)      -15.79      -7.96
+=============================  ==========  ==========
+
+Run 5's worst endpoints are shadow-bank writes, whose data comes from the
+bridge across the band::
+
+  g_bank[3].u_shadow_bank.coef_phase[144]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    7.89    8.30   -0.41 (VIOLATED)
+  g_bank[2].u_shadow_bank.coef_delay[175]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    7.89    8.28   -0.39 (VIOLATED)
+
+Not met or not checked
+----------------------
+
+- 87 endpoints still fail at placement. The shadow-bank write data and the
+  screen-phase hops (interpolator result to the register above each
+  partition) are the next RTL changes.
+- Global routing of the placed top needed extra iterations to remove
+  overflow; the outcome is in build/noumea_dle/review.log and was not read
+  when this record was written.
+- The fences cover two interpolator units, one per screen SRAM, which suits
+  ``PSI_COUNT`` 2 only.
+- Hold, the clock tree, routing and IR drop of the top were not run.
