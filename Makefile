@@ -80,8 +80,8 @@ check-floorplan-selftest: dle_source-place
 	! CHECK_LEVEL=dle_source CHECK_CONFIG=flow/dle_source/config.mk CHECK_STAGE=placed \
 	  CHECK_DB=build/check_floorplan_bad.odb $(CHECK_FLOORPLAN) > build/check_floorplan_bad.log 2>&1
 	grep -q "FAIL orientation" build/check_floorplan_bad.log
-	grep -q "FAIL chain/0" build/check_floorplan_bad.log
-	@echo "check-floorplan-selftest: dle_source-place the check failed on the broken partition, as it must"
+	grep -q "FAIL chain/" build/check_floorplan_bad.log
+	@echo "check-floorplan-selftest: the check failed on the broken partition, as it must"
 
 # Constraints of the synthesised top against the locked limits
 early-top: noumea_dle-synth

@@ -13,19 +13,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cut scan chain 0 after its first flop
-set net [[$block findBTerm "scan_in\[0\]"] getNet]
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    set flop [$iterm getInst]
-    set next [[$flop findITerm Q] getNet]
-    foreach sink [$next getITerms] {
-      if {[[$sink getMTerm] getName] eq "SCD"} {
-        $sink disconnect
-        puts "break_floorplan: cut chain 0 at [[$sink getInst] getName]"
-        break
-      }
+# Cut one scan chain between two flops
+set cut 0
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    continue
+  }
+  foreach driver [[$scan_in getNet] getITerms] {
+    if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "Q"} {
+      $scan_in disconnect
+      puts "break_floorplan: cut a chain at [$inst getName]"
+      set cut 1
+      break
     }
+  }
+  if {$cut} {
     break
   }
 }
