@@ -35,3 +35,15 @@ noumea_dle-picture: noumea_dle-place
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(NOUMEA_DLE_RESULTS)/3_6_place_repair_timing.odb \
 		PICTURE_FILE=$(NOUMEA_DLE_BUILD)/noumea_dle_place.png \
 		openroad -no_init -threads 4 -exit flow/noumea_dle/picture.tcl
+
+# Review of the placed top at the slow corner
+NOUMEA_DLE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(CURDIR)/build/dle_source/abstract/dle_source_slow.lib
+
+.PHONY: noumea_dle-review
+noumea_dle-review: noumea_dle-place
+	set -o pipefail; DLE_ROOT=$(CURDIR) TOP_FLOW=$(CURDIR)/flow/noumea_dle FLOW_HOME=$(FLOW_HOME) \
+	TOP_REVIEW_RESULTS=$(NOUMEA_DLE_RESULTS) TOP_REVIEW_REPORTS=$(NOUMEA_DLE_BUILD)/review \
+	TOP_REVIEW_LIBS="$(NOUMEA_DLE_SLOW_LIBS)" \
+	openroad -no_init -threads 4 -exit flow/noumea_dle/review.tcl 2>&1 | tee $(NOUMEA_DLE_BUILD)/review.log
