@@ -8,6 +8,8 @@ module noumea_dle_tb;
   localparam int LATENCY_LIMIT = 24;
   localparam int RELEASE_TO_VALID_MIN = LATENCY + 1;
   localparam int RELEASE_TO_VALID_MAX = LATENCY + 6;
+  localparam int RELEASE_TO_ACCEPT = 4;
+  localparam int FIRST_WRITE_TRIES = 12;
   localparam int VALID_DROP = 4;
   localparam int APB_TIMEOUT = 200;
   localparam int ERROR_LIMIT = 20;
@@ -36,6 +38,12 @@ module noumea_dle_tb;
   localparam logic [7:0] OP_FIND_LANDING = 8'd10;
   localparam logic [7:0] OP_LOAD_WINDOW = 8'd11;
   localparam logic [7:0] OP_FIRST_AFTER_PRESETN = 8'd12;
+  localparam logic [7:0] OP_WRITE_FIRST = 8'd13;
+
+  // Release selects
+  localparam int SELECT_CORE = 0;
+  localparam int SELECT_APB = 1;
+  localparam int SELECT_EARLY = 2;
 
   // Operation flags
   localparam int FLAG_ERROR = 0;
@@ -117,6 +125,7 @@ module noumea_dle_tb;
   int cycle = 0;
   int current_index = -1;
   int release_edge = 0;
+  bit early_drive = 1'b0;
   int drop_deadline = VALID_DROP + 4;
   int core_resets = 0;
   int pclk_edges = 0;
@@ -305,6 +314,10 @@ module noumea_dle_tb;
       if (out_valid) begin
         if (upcoming - release_edge < RELEASE_TO_VALID_MIN || upcoming - release_edge > RELEASE_TO_VALID_MAX)
           fail($sformatf("out_valid rose %0d cycles after rst_n release", upcoming - release_edge));
+        if (early_drive && upcoming - release_edge != RELEASE_TO_ACCEPT + LATENCY)
+          fail($sformatf("out_valid rose %0d cycles after rst_n release, not %0d as the early samples assume",
+                         upcoming - release_edge, RELEASE_TO_ACCEPT + LATENCY));
+        early_drive = 1'b0;
         if (core_resets == 0) $display("note: out_valid rose %0d cycles after rst_n release", upcoming - release_edge);
         anchored = 1'b1;
         cycle = LATENCY;
@@ -350,6 +363,11 @@ module noumea_dle_tb;
       in_valid = 4'($urandom);
       in_data = {$urandom, $urandom, $urandom, $urandom};
       epoch_tick = 1'($urandom);
+    end else if (!anchored && early_drive && upcoming - release_edge >= RELEASE_TO_ACCEPT) begin
+      word = stimulus[segment_base + upcoming - release_edge - RELEASE_TO_ACCEPT];
+      in_data = word[127:0];
+      in_valid = word[131:128];
+      epoch_tick = word[132];
     end else if (!anchored) begin
       in_valid = '0;
       in_data = {$urandom, $urandom, $urandom, $urandom};
@@ -465,6 +483,26 @@ module noumea_dle_tb;
     last_write_ok = !error;
   endtask
 
+  // Repeat a write from the release of rst_n until the port takes it. Refused tries change nothing,
+  // so the accepted one is the earliest that the clk domain can make.
+  task automatic write_first(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int waits;
+    int tries;
+    tries = 0;
+    do begin
+      apb_transfer(1'b1, address, data, strobe, read_data, error, waits, aborted);
+      tries++;
+      if (aborted) fail($sformatf("write %04x cut by presetn", address));
+    end while (error && tries < FIRST_WRITE_TRIES);
+    if (error) fail($sformatf("write %04x refused %0d times after rst_n release", address, tries));
+    $display("note: write %04x taken at try %0d, done %0d clk edges after rst_n release", address, tries,
+             transfer_end_edge - release_edge);
+    last_write_ok = !error;
+  endtask
+
   task automatic apb_read(logic [15:0] address, logic [31:0] value, logic [31:0] mask, logic [31:0] other,
                           logic [7:0] flags, output logic [31:0] read_data, output bit error);
     bit aborted;
@@ -501,12 +539,13 @@ module noumea_dle_tb;
     end
   endtask
 
-  task automatic release_resets(bit core, bit apb, real length, int next_base);
+  task automatic release_resets(bit core, bit apb, real length, int next_base, bit early = 1'b0);
     if (core) while ($realtime < core_assert_time + length) #0.1;
     if (apb) while ($realtime < apb_assert_time + length) #0.1;
     if (core) begin
       segment_base = next_base;
       release_edge = edges;
+      early_drive = early;
       rst_n = 1'b1;
     end
     if (apb) presetn = 1'b1;
@@ -826,15 +865,17 @@ module noumea_dle_tb;
         OP_WAIT: ;
         OP_ASSERT: begin
           #(real'(data) / 1000.0);
-          assert_resets(select[0], select[1]);
+          assert_resets(select[SELECT_CORE], select[SELECT_APB]);
         end
-        OP_RELEASE: release_resets(select[0], select[1], real'(data) / 1000.0, int'(aux));
-        OP_SWEEP: sweep(select[0], address, data, mask, flags, int'(aux));
+        OP_RELEASE: release_resets(select[SELECT_CORE], select[SELECT_APB], real'(data) / 1000.0, int'(aux),
+                                   select[SELECT_EARLY]);
+        OP_SWEEP: sweep(select[SELECT_CORE], address, data, mask, flags, int'(aux));
         OP_QUIET: quiet = flags[0];
         OP_SAME_CYCLE: same_cycle_tick(data, int'(aux));
         OP_FIND_LANDING: find_landing(data, int'(aux));
         OP_LOAD_WINDOW: load_window_write(address, data, mask, int'(aux), flags);
         OP_FIRST_AFTER_PRESETN: first_after_presetn(address, data);
+        OP_WRITE_FIRST: write_first(address, data, strobe);
         OP_NOTE: begin
           $display("note: step %0d at index %0d", data, current_index);
           if (flags[0]) $display("FIGURE sustained_start_ns %0.1f", $realtime);

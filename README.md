@@ -15,7 +15,7 @@ The design is not signed off. Both levels are placed at full size and the partit
 | composite samples per cycle, sustained run | at least 1.0 | 1.0 | bench `workload`, e59df08 |
 | latency at zero delay, identical for all four sources | at most 24 cycles | 23, all four equal | bench `latency`, e59df08 |
 | phase between any two sources against the reference model | at most 0.5 mrad | 0.2588 mrad (conservative bound) | bench `phase`, e59df08 |
-| top mutants (overall draw) | 26 of 30 | 25 of 30 (open) | `make mutants`, 427a981 |
+| top mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `make mutants`, this commit |
 | partition mutants | 26 of 30, 14 of 20 | pass | `make mutants-source`, e611ae4 |
 | partition setup at slow, 5% OCV, routed | slack at least 0 | +0.250 ns | signoff timing, dle_source-route-1 |
 | partition hold at fast, routed | slack at least 0 | +0.067 ns (func), +0.016 ns (shift) | signoff timing, dle_source-route-1 |
@@ -36,7 +36,7 @@ The planned cell counts were first estimates: the partition places at 42,499 cel
 ## Closed
 
 - Specification, interface, review table and reference model; RTL of both levels at full size, bit-exact with the cycle models.
-- The testbench's ten runs pass on both levels, with the three figures inside their limits.
+- The testbench's ten runs pass on both levels, with the three figures inside their limits, and the mutants pass on both levels. Four top survivors change no port: a pierce-delay register and a screen tag without reset (both cleared within two edges of any reset), a clock gate on the inverted clock (a timing-only fault) and a product bit below the rounding carry.
 - Both levels placed with the designed floorplan, macro and pin placement, power grids and scan chains; placed slack within 5% of the period at both levels.
 - The partition routed to GDS with no overflow, no router markers, clean DRC and LVS.
 
@@ -44,7 +44,6 @@ The planned cell counts were first estimates: the partition places at 42,499 cel
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- Top mutants: 25 of 30 against 26. Four survivors change no port; the fifth (a screen phase without reset) needs a test that drives samples in the first cycles after a core reset.
 - Partition `electrical` and `clocks`: slew and capacitance on the SRAM interface nets, and six clock pins over 150 ps at typical.
 - The top is not taken through clock tree or routing, so flat insertion delay and skew, the top's IR drop and current density at 1.25 times peak, and the top's DRC and LVS are not measured. The own scripts for flat timing, scan shift simulation, four-state simulation, IR and current-density maps are not written yet.
 - The partition die was derived from an earlier netlist, so utilization starts at 54.4% rather than 53%.
