@@ -15,7 +15,7 @@ The design is not signed off. Both levels are placed at full size and the partit
 | composite samples per cycle, sustained run | at least 1.0 | 1.0 | bench `workload`, e59df08 |
 | latency at zero delay, identical for all four sources | at most 24 cycles | 23, all four equal | bench `latency`, e59df08 |
 | phase between any two sources against the reference model | at most 0.5 mrad | 0.2588 mrad (conservative bound) | bench `phase`, e59df08 |
-| top mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `make mutants`, this commit |
+| top mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `make mutants`, efe4134 |
 | partition mutants | 26 of 30, 14 of 20 | pass | `make mutants-source`, e611ae4 |
 | partition setup at slow, 5% OCV, routed | slack at least 0 | +0.250 ns | signoff timing, dle_source-route-1 |
 | partition hold at fast, routed | slack at least 0 | +0.067 ns (func), +0.016 ns (shift) | signoff timing, dle_source-route-1 |
