@@ -78,7 +78,7 @@ placed database. Area is standard-cell area without the SRAMs or partitions.
      - -0.412
      - -7.96
      - not read
-     - see record
+     - 191,975
      - not run
      - 35,240
      - 570,897

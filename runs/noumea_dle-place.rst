@@ -56,9 +56,24 @@ Not met or not checked
 - 87 endpoints still fail at placement. The shadow-bank write data and the
   screen-phase hops (interpolator result to the register above each
   partition) are the next RTL changes.
-- Global routing of the placed top needed extra iterations to remove
-  overflow; the outcome is in build/noumea_dle/review.log and was not read
-  when this record was written.
+- Global routing of run 5 (``make noumea_dle-review``) ended with congestion
+  after 50 extra iterations and 82 minutes, so the top is not routable as
+  placed::
+
+    Metal2          368561        286381           77.70%             2 / 11 / 64385
+    Metal3          438414        444408          101.37%            22 /  4 / 109522
+    Metal4          369763        175587           47.49%             3 / 11 / 9813
+    Metal5          403153        234248           58.10%            12 /  2 / 8255
+    Total          1579891       1140624           72.20%            39 / 28 / 191975
+
+  The band carries every wire between the top and the partitions' north
+  edges: 384 coefficient bits, 33 sample bits, 35 rotated-sample bits and 16
+  screen-phase bits for each partition, with 10.75 m of wire in all.
+  Horizontal Metal3 in a 347 um band cannot hold it. The band's height and
+  the width of the coefficient path (for example loading each partition's
+  coefficients over fewer wires ahead of the tick) are the next changes, and
+  they change the plan's floorplan and partition ports, so they need the
+  same review as the plan.
 - The fences cover two interpolator units, one per screen SRAM, which suits
   ``PSI_COUNT`` 2 only.
 - Hold, the clock tree, routing and IR drop of the top were not run.

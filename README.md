@@ -29,6 +29,7 @@ The design is not signed off. Both levels are placed at full size and the partit
 | outline | 2:1 | 4,527.36 x 2,263.68 um | noumea_dle-place-5 |
 | partition utilization at the start | 53% | 54.4% | dle_source-place-3 |
 | channels between partitions | at most 25 um | 20.16 um | noumea_dle-place-5 |
+| top global-route overflow | 0 | 191,975 edges | noumea_dle-place-5, `make noumea_dle-review` |
 | placed cells | 81,000 planned | 4 x 42,499 + 35,240 = 205,236 | dle_source-place-3, noumea_dle-place-5 |
 
 The planned cell counts were first estimates: the partition places at 42,499 cells (4,251 of them tie cells) and the top at 35,240 with `PSI_COUNT` = 2, the value nearest its planned 13,000. The specification records the counts and the choice.
@@ -45,6 +46,7 @@ The planned cell counts were first estimates: the partition places at 42,499 cel
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
 - Partition `electrical` and `clocks`: slew and capacitance on the SRAM interface nets, and six clock pins over 150 ps at typical.
+- The placed top does not route: global routing of noumea_dle-place-5 ends with 191,975 overflowed edges (Metal3 at 101%), because every wire between the top and the partitions (about 470 a partition, 384 of them coefficient bits) runs through the 347 um band. The band's height and the coefficient path's width are the next changes (runs/noumea_dle-place.rst).
 - The top is not taken through clock tree or routing, so flat insertion delay and skew, the top's IR drop and current density at 1.25 times peak, and the top's DRC and LVS are not measured. The own scripts for flat timing, scan shift simulation, four-state simulation, IR and current-density maps are not written yet.
 - The partition die was derived from an earlier netlist, so utilization starts at 54.4% rather than 53%.
 - Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of the top are not built by the Makefile yet; the partition's abstract and Liberty views are (`make dle_source-views`, `make dle_source-final-views`).
