@@ -5,9 +5,9 @@ kit = "ihp-sg13g2"
 # twice the partition's planned 17,000 cells
 cells = 34000
 
-# the partition's share of the 2% drop at 1.25 times the sustained workload
+# the partition's share of the 2% drop at 1.25 times the sustained workload, beside the top's 1.25%
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.35
 
 # TopMetal1 above the partitions carries the top level's grid
 [routing]
@@ -33,3 +33,8 @@ uncertainty_ns = [0.05, 0.25]
 # the typical corner, 117.5 MHz) is added to each two-port SRAM's power.
 [power]
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 3.73
+
+# outline from RTL freeze: 1,200.00 x 1,799.28 um at 53% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 2160000

@@ -5,9 +5,9 @@ kit = "ihp-sg13g2"
 # twice the top level's own planned 13,000 cells
 cells = 26000
 
-# 2% per rail at 1.25 times the sustained workload, shared with the partition's 0.5%
+# 2% per rail at 1.25 times the sustained workload, shared with the partition's 0.35%
 [limits]
-ir_drop_pct = 1.1
+ir_drop_pct = 1.25
 
 # TopMetal2 belongs to the chip
 [routing]
@@ -94,3 +94,8 @@ max = 24
 [[goal]]
 figure = "bench_max_phase_error_mrad"
 max = 0.5
+
+# outline from RTL freeze: four partitions at 53% in a row with 20.16 um channels, 2:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 11920000
