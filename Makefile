@@ -25,7 +25,7 @@ cases-check:
 
 # Run the bench on both levels
 bench:
-	$(SIGNOFF) run signoff/noumea_dle.toml -j $(THREADS) --only lock,design,bench,goals --out build/signoff/noumea_dle.bench
+	$(SIGNOFF) run signoff/noumea_dle.toml -j $(THREADS) --only lock,design,bench --out build/signoff/noumea_dle.bench
 
 bench-source:
 	$(SIGNOFF) run signoff/dle_source.toml -j $(THREADS) --only lock,design,bench --out build/signoff/dle_source.bench

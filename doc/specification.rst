@@ -780,4 +780,9 @@ strobes and decoded word only on its own   ``g_bank[3].u_shadow_bank.word[3]`` t
 access                                     ``g_bank[2].u_shadow_bank.read_data[3]``,
                                            because synthesis merged the four banks'
                                            copies into one
+each screen interpolator loads its own     top sign-off of noumea_dle-route-2, slack:
+copy of ``CONTROL.TROPO_EN`` and           setup -0.468 ns over 5 endpoints, four of
+``CONTROL.PLASMA_EN`` on the same write,   them from ``u_epoch_control.plasma_en``
+kept apart from the register in synthesis  across the band to the screen-phase hold
+                                           registers
 ========================================== ==========================================

@@ -13,6 +13,7 @@ module dle_epoch_control (
   output logic [3:0]  ctrl_flag_clear,
   output logic [3:0]  coef_load,
   output logic [3:0]  pierce_load,
+  output logic        screen_enable_write,
   output logic        tropo_en,
   output logic        plasma_en,
   output logic [3:0]  source_en,
@@ -80,17 +81,28 @@ module dle_epoch_control (
   // Hold shadow writes off from arming until the pierce points have loaded
   assign shadow_busy = armed | coef_load[0] | pierce_delay[0] | pierce_delay[1] | pierce_load[0];
 
-  // Write the control fields
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Write the screen enables
+  // Each screen interpolator loads a copy on the same write, so these two bits only feed the
+  // read-back. Keep holds them apart from the copies in synthesis.
+  assign screen_enable_write = control_write && strb[0];
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tropo_en <= 1'b0;
       plasma_en <= 1'b0;
+    end else if (screen_enable_write) begin
+      tropo_en <= wdata[0];
+      plasma_en <= wdata[1];
+    end
+  end
+
+  // Write the other control fields
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       source_en <= '0;
       shift <= '0;
     end else if (control_write) begin
       if (strb[0]) begin
-        tropo_en <= wdata[0];
-        plasma_en <= wdata[1];
         source_en <= wdata[7:4];
       end
       if (strb[1]) begin

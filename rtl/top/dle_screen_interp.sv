@@ -13,8 +13,8 @@ module dle_screen_interp #(
   input  logic [8:0]  plasma_index [4],
   input  logic [31:0] pierce_pos [4],
   input  logic [15:0] plasma_weight [4],
-  input  logic        tropo_en,
-  input  logic        plasma_en,
+  input  logic        enable_write,
+  input  logic [1:0]  enable_data,
   output logic        result_valid,
   output logic [1:0]  result_source,
   output logic [15:0] result
@@ -23,6 +23,8 @@ module dle_screen_interp #(
   // A unit serves a second source when one is PSI_COUNT above its own
   localparam bit SHARED = (UNIT + PSI_COUNT) < 4;
 
+  logic               tropo_en;
+  logic               plasma_en;
   logic [1:0]         served;
   logic [24:0]        tropo_offset;
   logic [24:0]        plasma_offset;
@@ -53,6 +55,20 @@ module dle_screen_interp #(
   logic [15:0]        tropo4;
   logic [16:0]        plasma_product4;
   logic [15:0]        plasma_term;
+
+  // Copy the screen enables into the unit
+  // CONTROL sits across the band, too far for its enables to pass the result adder into the
+  // screen-phase registers in one cycle. The copy loads on the same write as CONTROL, and keep
+  // stops synthesis merging the copies back into one.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tropo_en <= 1'b0;
+      plasma_en <= 1'b0;
+    end else if (enable_write) begin
+      tropo_en <= enable_data[0];
+      plasma_en <= enable_data[1];
+    end
+  end
 
   // Pick the source for this cycle
   always_comb begin

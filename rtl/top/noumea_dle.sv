@@ -71,6 +71,7 @@ module noumea_dle #(
   logic [31:0]  register_data [5];
   logic [31:0]  bank_data [4];
 
+  logic         screen_enable_write;
   logic         tropo_en;
   logic         plasma_en;
   logic [3:0]   source_en;
@@ -199,26 +200,27 @@ module noumea_dle #(
 
   // Control, commit and epoch
   dle_epoch_control u_epoch_control (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .epoch_tick      (epoch_tick),
-    .control_write   (control_write),
-    .commit_write    (commit_write),
-    .status_write    (status_write),
-    .wdata           (wdata[9:0]),
-    .strb            (strb[1:0]),
-    .ctrl_flag       (ctrl_flag),
-    .ctrl_flag_clear (ctrl_flag_clear),
-    .coef_load       (coef_load),
-    .pierce_load     (pierce_load),
-    .tropo_en        (tropo_en),
-    .plasma_en       (plasma_en),
-    .source_en       (source_en),
-    .shift           (shift),
-    .armed           (armed),
-    .shadow_busy     (shadow_busy),
-    .epoch_count     (epoch_count),
-    .status          (status)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .epoch_tick          (epoch_tick),
+    .control_write       (control_write),
+    .commit_write        (commit_write),
+    .status_write        (status_write),
+    .wdata               (wdata[9:0]),
+    .strb                (strb[1:0]),
+    .ctrl_flag           (ctrl_flag),
+    .ctrl_flag_clear     (ctrl_flag_clear),
+    .coef_load           (coef_load),
+    .pierce_load         (pierce_load),
+    .screen_enable_write (screen_enable_write),
+    .tropo_en            (tropo_en),
+    .plasma_en           (plasma_en),
+    .source_en           (source_en),
+    .shift               (shift),
+    .armed               (armed),
+    .shadow_busy         (shadow_busy),
+    .epoch_count         (epoch_count),
+    .status              (status)
   );
 
   // Shadow banks and pierce points, one per source
@@ -302,8 +304,8 @@ module noumea_dle #(
       .plasma_index  (plasma_index),
       .pierce_pos    (pierce_pos),
       .plasma_weight (plasma_weight),
-      .tropo_en      (tropo_en),
-      .plasma_en     (plasma_en),
+      .enable_write  (screen_enable_write),
+      .enable_data   (wdata[1:0]),
       .result_valid  (result_valid[u]),
       .result_source (result_source[u]),
       .result        (result[u])
