@@ -746,6 +746,97 @@ late derate, the total is (2.0 + 2.3 + 0.14) x 1.05 = 4.66 ns. SRAM clocks
 may arrive early within the skew window to help the read access. ``pclk`` is
 not held to the 5.1 ns target.
 
+Test plan
+=========
+
+The top-level testbench drives the ports of ``noumea_dle`` from the cases in
+``tests/cases``, which ``tests/gen_cases.py`` writes from the cycle model. It
+compares every composite sample that the model fixes and every APB response
+bit for bit. The partition is tested where it stands, by the same runs.
+``make cases`` rewrites the cases, and ``make cases-check`` shows that the
+committed ones match the generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it exercises
+   * - ``workload``
+     - four full-scale noise sources at the fastest delay rate with both
+       screens and every SRAM port busy, for the throughput and the power
+   * - ``latency``
+     - one impulse per source at zero delay, gaps in ``in_valid``, and a tick
+       in the cycle of the commit write and in the next
+   * - ``phase``
+     - a DC input on each source in turn under cubic delay and phase
+       polynomials and both screens, against the reference model
+   * - ``ramps``
+     - delay ramps through 0, through 1,880 and into the guard bits, the sticky
+       flags and their clear, and a cubic epoch of 6,000 cycles
+   * - ``fullscale``
+     - every combiner shift with saturation, rotations by odd multiples of
+       45 degrees, and fast phase rates and screen sweeps
+   * - ``epoch``
+     - ticks in every cycle of a commit, between the words of a coefficient
+       and between sources, and shadow writes while armed and 0 to 6 edges
+       after a loading tick
+   * - ``registers``
+     - every register and shadow word under byte strobes, refused addresses,
+       and screen accesses that meet the interpolators' slots
+   * - ``reset_core``
+     - ``rst_n`` in mid-traffic, ``rst_n`` swept over a register, a shadow and
+       a screen write, the top's reset one edge before, at and after the
+       execute edge of a shadow write, and samples from the first edge after
+       a release
+   * - ``reset_apb``
+     - ``presetn`` in mid-traffic, the first access after it, and ``presetn``
+       swept over a shadow and a screen write
+   * - ``reset_both``
+     - both resets together from a random, armed state
+
+Mutants that no port can show
+-----------------------------
+
+Some mutants of the top change nothing that the ports show in the ``func``
+mode, so no test can catch them. When a mutant run lists one of the
+following as a survivor, it is answered here and not by a test.
+
+* A lost reset of the epoch control's pierce load delay
+  (``u_epoch_control.pierce_delay``). The register only shifts
+  ``coef_load``, which its own reset holds at 0, so it is clear from the
+  second edge of every reset. Even after a reset of a single cycle, the
+  pierce load that it could still raise copies shadow registers that the
+  reset cleared into pierce registers that it cleared as well, and the
+  hold-off of shadow writes ends before the first access after the release
+  can execute.
+* A lost reset of a shadow bank's write register
+  (``g_bank[s].u_shadow_bank.write_q``). It takes the bank's write enable,
+  which the reset of the register bridge holds low, so it is clear after the
+  first edge of every reset, while the bank's own registers are still held
+  in reset. The ``reset_core`` run resets the top at the execute edge of a
+  shadow write, when the register holds that write, and checks that the
+  write is lost.
+* An inverted clock at a shadow bank's clock gate
+  (``g_bank[s].u_shadow_bank.u_gate``). The bank then loads at the falling
+  edge after the execute edge, half a cycle before the rising edge at which
+  the design loads it, with the same data, word and strobes. Only what is
+  sampled at that rising edge differs, and none of it is used. The
+  partitions use the words only on a loading tick and the pierce registers
+  three edges later, shadow writes are refused from the arming write until
+  the pierce registers have loaded, and a read of the bank is another access
+  many cycles later. During a reset the gate is open, and the
+  bank is held in reset. With ``scan_en`` high the gate would pass every
+  clock, and a decode could then write the bank half a cycle apart in the
+  two, but ``scan_en`` is low in the ``func`` mode, and the testbench and
+  the mutant runs hold it low.
+* A fault in bits 10 to 0 of a sine or cosine correction product, such as
+  ``u_source1.u_sincos.cosine_product[8]`` stuck at 0. The correction is
+  (d x Dc + 2^11) >> 12. With d x Dc = 2^11 q + r and 0 <= r < 2^11, it
+  equals floor((q + 1) / 2), so the low 11 bits of the product never reach
+  the sine or the cosine. An exhaustive check over every offset and every
+  12-bit slope gives the same steps with bit 8 stuck at 0.
+
 Verification figures
 ====================
 

@@ -39,6 +39,7 @@ module noumea_dle_tb;
   localparam logic [7:0] OP_LOAD_WINDOW = 8'd11;
   localparam logic [7:0] OP_FIRST_AFTER_PRESETN = 8'd12;
   localparam logic [7:0] OP_WRITE_FIRST = 8'd13;
+  localparam logic [7:0] OP_CUT_ALIGNED = 8'd14;
 
   // Release selects
   localparam int SELECT_CORE = 0;
@@ -773,6 +774,39 @@ module noumea_dle_tb;
     apb_write(address, committed, 4'b1111, 8'd0, 32'd0);
   endtask
 
+  // Make the next aligned write with rst_n asserted so that the top's reset falls offset edges after
+  // the write's execute edge. The write ends with PSLVERR and the register keeps its reset value.
+  task automatic aligned_cut(logic [15:0] address, logic [31:0] data, logic [31:0] reset_value, int offset,
+                             int next_base);
+    int landing;
+    bit error;
+    logic [31:0] value;
+    if (aligned_landing < 0) fail("aligned cut before the landing was found");
+    aligned_slots++;
+    landing = aligned_landing + aligned_slots * PHASE_REPEAT_EDGES;
+
+    // Assert rst_n within the cycle before the chosen edge
+    fork
+      aligned_write(aligned_pclk_edge + aligned_slots * PHASE_REPEAT, address, data, error, aligned_phase);
+      begin
+        while (edges < landing + offset - 1) @(cycle_done);
+        #1.0;
+        assert_resets(1'b1, 1'b0);
+      end
+    join
+    $display("note: top reset %0d edges after the execute edge of write %04x, PSLVERR %0d", offset, address, error);
+    if (!error)
+      fail($sformatf("write %04x cut %0d edges after its execute edge ended without PSLVERR", address, offset));
+
+    // Check the register after the release
+    release_resets(1'b1, 1'b0, RESET_LENGTH, next_base);
+    wait_anchor();
+    peek(address, value);
+    if (value != reset_value)
+      fail($sformatf("write %04x cut %0d edges after its execute edge: %08x after rst_n, reset value %08x", address,
+                     offset, value, reset_value));
+  endtask
+
   task automatic wait_pclk_edge(int target);
     if (pclk_edges >= target) fail($sformatf("pclk edge %0d already passed", target));
     do begin
@@ -835,6 +869,7 @@ module noumea_dle_tb;
     logic [31:0] aux;
     logic [31:0] read_data;
     logic [31:0] end_index;
+    int offset;
     bit error;
     end_index = 0;
     #0.1;
@@ -854,6 +889,7 @@ module noumea_dle_tb;
       data = op[95:64];
       mask = op[63:32];
       aux = op[31:0];
+      offset = int'($signed(op[135:128]));
       if (kind == OP_END) begin
         end_index = target;
         break;
@@ -876,6 +912,7 @@ module noumea_dle_tb;
         OP_LOAD_WINDOW: load_window_write(address, data, mask, int'(aux), flags);
         OP_FIRST_AFTER_PRESETN: first_after_presetn(address, data);
         OP_WRITE_FIRST: write_first(address, data, strobe);
+        OP_CUT_ALIGNED: aligned_cut(address, data, mask, offset, int'(aux));
         OP_NOTE: begin
           $display("note: step %0d at index %0d", data, current_index);
           if (flags[0]) $display("FIGURE sustained_start_ns %0.1f", $realtime);
