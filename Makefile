@@ -246,49 +246,194 @@ flat-timing-selftest: $(FLAT_TIMING)/dle_source.v $(FLAT_TIMING)/dle_source.spef
 # Static IR drop and current density maps at 1.25 times the sustained power
 # Each instance takes the power that the level's sign-off run measured on the workload.
 IR_MAPS = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 2 -exit scripts/ir_maps.tcl
+IR_MAPS_DIR ?= build/ir_maps
 DLE_SOURCE_IR_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 NOUMEA_DLE_IR_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 	$(CURDIR)/build/dle_source/abstract_final/dle_source_typ.lib
 IR_TOP_DB ?= $(NOUMEA_DLE_RESULTS)/6_final.odb
-IR_TOP = IR_LEVEL=top IR_DB=$(IR_TOP_DB) IR_PARTITION_FIGURES=build/ir_maps/dle_source/figures.txt \
-	IR_POWER=build/signoff/noumea_dle/power/instances.tsv IR_LIBS="$(NOUMEA_DLE_IR_LIBS)"
+IR_TOP_POWER ?= build/signoff/noumea_dle/power/instances.tsv
+IR_SOURCE_DB ?= $(DLE_SOURCE_RESULTS)/6_final.odb
+IR_SOURCE_POWER ?= build/signoff/dle_source/power/instances.tsv
+IR_TOP = IR_LEVEL=top IR_DB=$(IR_TOP_DB) IR_PARTITION_FIGURES=$(IR_MAPS_DIR)/dle_source/figures.txt \
+	IR_POWER=$(IR_TOP_POWER) IR_LIBS="$(NOUMEA_DLE_IR_LIBS)"
+IR_FLAT = IR_LEVEL=flat IR_DB=$(IR_TOP_DB) IR_POWER=$(IR_TOP_POWER) \
+	IR_PARTITION_DB=$(IR_SOURCE_DB) IR_PARTITION_POWER=$(IR_SOURCE_POWER) \
+	IR_LEFS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: ir-maps ir-maps-source ir-maps-top ir-maps-selftest
-ir-maps: ir-maps-source ir-maps-top
+# Solve the nets of the flat grid in two sessions at once, one net each
+ir_flat_runs = status=0; pids=; \
+  for net in VDD VSS; do \
+    $(IR_FLAT) IR_NETS=$$net IR_OUT=$(1) $(IR_MAPS) > $(1)_$$net.log 2>&1 & pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || status=1; done; \
+  grep -h "^ir_maps: \(FAIL\|PASS\|pass drop\|pass density\|net \|VDD \|VSS \|.* (.* s, peak\)" $(1)_VDD.log $(1)_VSS.log; \
+  exit $$status
+
+.PHONY: ir-maps ir-maps-source ir-maps-top ir-maps-flat ir-maps-selftest
+ir-maps: ir-maps-source ir-maps-top ir-maps-flat
 
 ir-maps-source: dle_source-final
-	mkdir -p build/ir_maps
-	set -o pipefail; IR_LEVEL=partition IR_DB=$(DLE_SOURCE_RESULTS)/6_final.odb IR_OUT=build/ir_maps/dle_source \
-	  IR_POWER=build/signoff/dle_source/power/instances.tsv IR_LIBS="$(DLE_SOURCE_IR_LIBS)" \
-	  $(IR_MAPS) 2>&1 | tee build/ir_maps/dle_source.log
+	mkdir -p $(IR_MAPS_DIR)
+	set -o pipefail; IR_LEVEL=partition IR_DB=$(IR_SOURCE_DB) IR_OUT=$(IR_MAPS_DIR)/dle_source \
+	  IR_POWER=$(IR_SOURCE_POWER) IR_LIBS="$(DLE_SOURCE_IR_LIBS)" \
+	  $(IR_MAPS) 2>&1 | tee $(IR_MAPS_DIR)/dle_source.log
 
 ir-maps-top: ir-maps-source noumea_dle-final
-	set -o pipefail; $(IR_TOP) IR_OUT=build/ir_maps/noumea_dle $(IR_MAPS) 2>&1 | tee build/ir_maps/noumea_dle.log
+	set -o pipefail; $(IR_TOP) IR_OUT=$(IR_MAPS_DIR)/noumea_dle $(IR_MAPS) 2>&1 | tee $(IR_MAPS_DIR)/noumea_dle.log
 
-# Show that the maps fail on a source that lies on no landing pad
-ir-maps-selftest: ir-maps-source noumea_dle-final
-	printf 'VDD 2440.32 1220.16 60\nVSS 2440.32 1220.16 60\n' > build/ir_maps/bad_sources.txt
-	! $(IR_TOP) IR_OUT=build/ir_maps/selftest IR_SOURCES=build/ir_maps/bad_sources.txt \
-	  $(IR_MAPS) > build/ir_maps/selftest.log 2>&1
-	grep -q "FAIL sources/VDD" build/ir_maps/selftest.log
-	@echo "ir-maps-selftest: the maps failed on a source off the pads, as they must"
+# Judge drop and current density on the top with each partition's whole grid and cells in place
+ir-maps-flat: dle_source-final noumea_dle-final
+	mkdir -p $(IR_MAPS_DIR)
+	@$(call ir_flat_runs,$(IR_MAPS_DIR)/flat)
+
+# Show that the maps fail on a source that lies on no landing pad, on a partition that the top
+# does not feed and on a current-density limit that no grid meets
+ir-maps-selftest: ir-maps-source dle_source-final noumea_dle-final
+	mkdir -p $(IR_MAPS_DIR)
+	printf 'VDD 2440.32 1220.16 60\nVSS 2440.32 1220.16 60\n' > $(IR_MAPS_DIR)/bad_sources.txt
+	! $(IR_TOP) IR_OUT=$(IR_MAPS_DIR)/selftest IR_SOURCES=$(IR_MAPS_DIR)/bad_sources.txt \
+	  $(IR_MAPS) > $(IR_MAPS_DIR)/selftest.log 2>&1
+	grep -q "FAIL sources/VDD" $(IR_MAPS_DIR)/selftest.log
+	BREAK_DB=$(IR_TOP_DB) BREAK_INST=u_source1 BREAK_OUT=$(IR_MAPS_DIR)/unfed.odb \
+	  openroad -no_init -threads 1 -exit scripts/break_grid.tcl
+	! $(IR_FLAT) IR_DB=$(IR_MAPS_DIR)/unfed.odb IR_NETS=VDD IR_OUT=$(IR_MAPS_DIR)/selftest_unfed \
+	  $(IR_MAPS) > $(IR_MAPS_DIR)/selftest_unfed.log 2>&1
+	grep -q "FAIL feeds/VDD,u_source1" $(IR_MAPS_DIR)/selftest_unfed.log
+	! $(IR_FLAT) IR_NETS=VDD IR_DENSITY_FRACTION=0.01 IR_OUT=$(IR_MAPS_DIR)/selftest_limit \
+	  $(IR_MAPS) > $(IR_MAPS_DIR)/selftest_limit.log 2>&1
+	grep -q "FAIL density/VDD,TopMetal1" $(IR_MAPS_DIR)/selftest_limit.log
+	@echo "ir-maps-selftest: the maps failed on a source off the pads, an unfed partition and a tight limit, as they must"
 
 # Hand-off views of both levels: GDS, abstract LEF, Liberty, netlist, SPEF and constraints
-HANDOFF = build/handoff
-.PHONY: handoff
-handoff: dle_source-final-views noumea_dle-final
-	mkdir -p $(HANDOFF)/dle_source $(HANDOFF)/noumea_dle
-	cp $(DLE_SOURCE_RESULTS)/6_final.gds $(DLE_SOURCE_RESULTS)/6_final.v $(DLE_SOURCE_RESULTS)/6_final.spef \
-	  $(HANDOFF)/dle_source/
-	cp build/dle_source/abstract_final/dle_source.lef build/dle_source/abstract_final/dle_source_*.lib \
-	  constraints/dle_source_func.sdc constraints/dle_source_shift.sdc $(HANDOFF)/dle_source/
-	cp $(NOUMEA_DLE_RESULTS)/6_final.gds $(NOUMEA_DLE_RESULTS)/6_final.v $(NOUMEA_DLE_RESULTS)/6_final.spef \
-	  constraints/noumea_dle_func.sdc constraints/noumea_dle_shift.sdc $(HANDOFF)/noumea_dle/
-	DLE_ROOT=$(CURDIR) HANDOFF_ODB=$(NOUMEA_DLE_RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF)/noumea_dle/noumea_dle.lef \
-	  openroad -no_init -threads 2 -exit flow/noumea_dle/abstract.tcl
-	@echo "handoff: views of both levels in $(HANDOFF)"
+# The partition's Liberty is its views target's. Parasitics and constraints are the sign-off
+# runs' own, and each level's Liberty is written from them, one corner to a session.
+HANDOFF ?= build/handoff
+HANDOFF_SOURCE_VIEWS ?= $(DLE_SOURCE_BUILD)/abstract_final
+HANDOFF_SOURCE_SIGNOFF ?= build/signoff/dle_source
+HANDOFF_TOP_SIGNOFF ?= build/signoff/noumea_dle
+HANDOFF_SOURCE_ODB = $(DLE_SOURCE_RESULTS)/6_final.odb
+HANDOFF_TOP_ODB = $(NOUMEA_DLE_RESULTS)/6_final.odb
+HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+HANDOFF_PADS = N10 N50 N90 S30 S70
+
+# Supply pins of the kit's cells and SRAMs and of the partition, which a timer can't link
+HANDOFF_SUPPLY_PINS = VDD VSS VDD! VSS! VDDARRAY!
+HANDOFF_STEP = scripts/handoff_step.sh $(HANDOFF)
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+
+# Corner names in the sign-off and in the kit's libraries
+HANDOFF_RUN_slow = slow_1p08V_125C
+HANDOFF_RUN_typ = typ_1p20V_25C
+HANDOFF_RUN_fast = fast_1p32V_m40C
+HANDOFF_SRAM_slow = slow_1p08V_125C
+HANDOFF_SRAM_typ = typ_1p20V_25C
+HANDOFF_SRAM_fast = fast_1p32V_m55C
+handoff_libs = $(SG13G2_LIB)/sg13g2_stdcell_$(HANDOFF_RUN_$(1)).lib \
+  $(SG13G2_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_$(HANDOFF_SRAM_$(1)).lib \
+  $(SG13G2_SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_$(HANDOFF_SRAM_$(1)).lib
+
+# Copy a level's parasitics and constraints at one corner from its sign-off run
+define handoff_signoff_views
+	$(HANDOFF_STEP) $(1)/$(1)_$(3).spef -- cp $(2)/parasitics/$(HANDOFF_RUN_$(3)).spef $(HANDOFF)/$(1)/$(1)_$(3).spef
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STEP) $(1)/$(1)_$(mode)_$(3).sdc -- \
+	  cp $(2)/timing/$(mode)/$(HANDOFF_RUN_$(3))/effective.sdc $(HANDOFF)/$(1)/$(1)_$(mode)_$(3).sdc &&) true
+
+endef
+
+# Write the top's Liberty at one corner, with the partition's view of that corner
+define handoff_top_liberty
+	$(HANDOFF_STEP) noumea_dle/noumea_dle_$(1).lib -- env HANDOFF_CORNER=$(1) HANDOFF_CELL=noumea_dle \
+	  HANDOFF_LIBS="$(call handoff_libs,$(1)) $(HANDOFF)/dle_source/dle_source_$(1).lib" HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
+	  HANDOFF_SPEF=$(HANDOFF)/noumea_dle/noumea_dle_$(1).spef HANDOFF_SDC=constraints/noumea_dle_func.sdc \
+	  HANDOFF_LIBERTY=$(HANDOFF)/noumea_dle/noumea_dle_$(1).lib $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl
+
+endef
+
+.PHONY: handoff handoff-views handoff-check handoff-selftest
+handoff: handoff-views
+	HANDOFF_SHOW=1 $(HANDOFF_STEP) logs/check -- $(HANDOFF_CHECK)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
+
+handoff-views: dle_source-final-views noumea_dle-final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/noumea_dle $(HANDOFF)/dle_source
+
+	# Layouts, the top's with the four partitions merged
+	$(HANDOFF_STEP) noumea_dle/noumea_dle.gds -- cp $(NOUMEA_DLE_RESULTS)/6_final.gds $(HANDOFF)/noumea_dle/noumea_dle.gds
+	$(HANDOFF_STEP) dle_source/dle_source.gds -- cp $(DLE_SOURCE_RESULTS)/6_final.gds $(HANDOFF)/dle_source/dle_source.gds
+
+	# Abstracts with antenna figures
+	$(HANDOFF_STEP) noumea_dle/noumea_dle.lef -- env HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
+	  HANDOFF_LEF=$(HANDOFF)/noumea_dle/noumea_dle.lef $(HANDOFF_OPENROAD) flow/noumea_dle/abstract.tcl
+	$(HANDOFF_STEP) dle_source/dle_source.lef -- cp $(HANDOFF_SOURCE_VIEWS)/dle_source.lef $(HANDOFF)/dle_source/dle_source.lef
+	$(HANDOFF_STEP) noumea_dle/noumea_dle.lef -- env HANDOFF_ODB=$(HANDOFF_TOP_ODB) HANDOFF_LEF=$(HANDOFF)/noumea_dle/noumea_dle.lef \
+	  openroad -python -no_init -no_splash -threads 2 scripts/handoff_antenna.py
+	$(HANDOFF_STEP) dle_source/dle_source.lef -- env HANDOFF_ODB=$(HANDOFF_SOURCE_ODB) HANDOFF_LEF=$(HANDOFF)/dle_source/dle_source.lef \
+	  openroad -python -no_init -no_splash -threads 2 scripts/handoff_antenna.py
+
+	# Netlists with and without supply pins
+	$(HANDOFF_STEP) noumea_dle/noumea_dle.v noumea_dle/noumea_dle.pg.v -- env HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
+	  HANDOFF_NETLIST=$(HANDOFF)/noumea_dle/noumea_dle.v HANDOFF_PG_NETLIST=$(HANDOFF)/noumea_dle/noumea_dle.pg.v \
+	  $(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl
+	$(HANDOFF_STEP) dle_source/dle_source.v dle_source/dle_source.pg.v -- env HANDOFF_ODB=$(HANDOFF_SOURCE_ODB) \
+	  HANDOFF_NETLIST=$(HANDOFF)/dle_source/dle_source.v HANDOFF_PG_NETLIST=$(HANDOFF)/dle_source/dle_source.pg.v \
+	  $(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl
+
+	# Parasitics and constraints of each corner, as the sign-off runs read them
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff_views,noumea_dle,$(HANDOFF_TOP_SIGNOFF),$(corner)))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff_views,dle_source,$(HANDOFF_SOURCE_SIGNOFF),$(corner)))
+
+	# Liberty of each corner
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEP) dle_source/dle_source_$(corner).lib -- \
+	  cp $(HANDOFF_SOURCE_VIEWS)/dle_source_$(corner).lib $(HANDOFF)/dle_source/dle_source_$(corner).lib &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_liberty,$(corner)))
+
+# Read every view back, each in a session of its own
+HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py $(HANDOFF) \
+  --top noumea_dle:$(HANDOFF_TOP_ODB):$(HANDOFF_TOP_SIGNOFF) \
+  --partition dle_source:$(HANDOFF_SOURCE_ODB):$(HANDOFF_SOURCE_SIGNOFF) --partition-views $(HANDOFF_SOURCE_VIEWS) \
+  --tech-lef $(HANDOFF_TECH_LEF) --modes $(HANDOFF_MODES) --pads "$(HANDOFF_PADS)" --partitions 4 \
+  --supply-pins "$(HANDOFF_SUPPLY_PINS)" \
+  $(foreach corner,$(HANDOFF_CORNERS),--libs "$(corner):$(HANDOFF_RUN_$(corner)):$(call handoff_libs,$(corner))")
+
+handoff-check:
+	HANDOFF_SHOW=1 $(HANDOFF_STEP) logs/check -- $(HANDOFF_CHECK)
+
+# Show that the check fails on a missing view and on a Liberty that repeats another corner
+HANDOFF_SELFTEST ?= build/handoff_selftest
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)
+	cp -r $(HANDOFF)/noumea_dle $(HANDOFF)/dle_source $(HANDOFF_SELFTEST)/
+	rm $(HANDOFF_SELFTEST)/dle_source/dle_source_typ.spef
+	! $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_SELFTEST) > $(HANDOFF_SELFTEST)/missing.log 2>&1
+	grep -q "FAIL views .*missing dle_source/dle_source_typ.spef" $(HANDOFF_SELFTEST)/missing.log
+	cp $(HANDOFF)/dle_source/dle_source_typ.spef $(HANDOFF_SELFTEST)/dle_source/
+	sed -e 's/noumea_dle_slow/noumea_dle_fast/' -e 's/nom_voltage .*/nom_voltage : 1.32;/' \
+	  -e 's/nom_temperature .*/nom_temperature : -40.0;/' $(HANDOFF)/noumea_dle/noumea_dle_slow.lib \
+	  > $(HANDOFF_SELFTEST)/noumea_dle/noumea_dle_fast.lib
+	! $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_SELFTEST) > $(HANDOFF_SELFTEST)/corner.log 2>&1
+	grep -q "FAIL liberty/corners" $(HANDOFF_SELFTEST)/logs/check/noumea_dle_abstract.log
+	grep -q "FAIL output/noumea_dle" $(HANDOFF_SELFTEST)/logs/check/noumea_dle_liberty_fast.log
+	@echo "handoff-selftest: the check failed on the missing view and on the slow arcs in the fast view, as it must"
+
+# Print the current through each landing pad in the top's sign-off IR analysis
+.PHONY: handoff-pad-currents
+handoff-pad-currents:
+	$(PYTHON) scripts/handoff_pad_currents.py --lef $(HANDOFF)/noumea_dle/noumea_dle.lef --ir $(HANDOFF_TOP_SIGNOFF)/ir --scale 1.25
+
+# Short excerpts of the sign-off and flat timing reports, for the run records
+TIMING_EXCERPTS ?= runs/timing
+.PHONY: timing-excerpts
+timing-excerpts:
+	$(PYTHON) scripts/timing_excerpts.py --out $(TIMING_EXCERPTS) \
+	  --signoff dle_source=$(HANDOFF_SOURCE_SIGNOFF) --signoff noumea_dle=$(HANDOFF_TOP_SIGNOFF) \
+	  --flat $(FLAT_TIMING) --flat-level noumea_dle=$(HANDOFF_TOP_ODB) \
+	  --corners slow=$(HANDOFF_RUN_slow) fast=$(HANDOFF_RUN_fast) --modes $(HANDOFF_MODES)
 
 # Rebuild every level to GDS, then run the sign-off and the own checks.
 # The partition comes first, since the top reads its views, GDS and sign-off verdict.

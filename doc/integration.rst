@@ -2,196 +2,425 @@
 Noumea-DLE integration notes
 =================================
 
-``noumea_dle`` is delivered as a hardened block for IHP SG13G2 that uses
-Metal1 to TopMetal1 and leaves TopMetal2 to the chip. It contains four
-hardened ``dle_source`` partitions and 18 SRAM macros. These notes cover what
-you need to place it, feed it and time it in the chip. The behaviour at its
-ports is given in *Noumea-DLE interface* and its formats and timing in
-*Noumea-DLE specification*.
+``noumea_dle`` is a hardened block for IHP SG13G2 that runs at 117.5 MHz. It
+contains four hardened ``dle_source`` partitions, one for each source, and 18
+SRAM macros. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip,
+which feeds it through ten landing pads. These notes tell you how to place,
+feed, time and test the block in the chip. The behaviour at its ports is
+given in *Noumea-DLE interface* and its formats and timing in *Noumea-DLE
+specification*.
 
 Hand-off views
 ==============
 
-The Makefile of the block builds every view from a clean checkout with the
-installed tools. Figures that rest on the SRAMs' abstract or typical-only
-models are marked as estimates in the run records.
+``make handoff`` writes the views of both levels to ``build/handoff``, one
+folder a level, from the routed databases, the partition's views target and
+each level's sign-off run. ``build/handoff/MANIFEST`` lists every file with
+its checksum, the command that made it and the commit it was built from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 18 32 50
 
    * - view
-     - contents
+     - files
+     - notes
    * - GDS
-     - ``noumea_dle`` with the four ``dle_source`` layouts merged
-   * - LEF
-     - abstracts of ``noumea_dle``, with the ten landing pads as its only supply pins, and of ``dle_source``
+     - ``LEVEL.gds``
+     - The top's layout contains the four partitions and the screen SRAMs.
+   * - abstract
+     - ``LEVEL.lef``
+     - Pins, supply pins, obstructions and antenna figures.
    * - Liberty
-     - timing views of both levels at the slow (1.08 V, 125 C), typical and fast corners, one corner a file
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - The ``func`` mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C, each written in a session of its own from that corner's
+       extracted parasitics.
    * - netlist
-     - final Verilog netlists of both levels, with scan inserted
-   * - SPEF
-     - extracted parasitics of both levels at each corner
-   * - SDC
-     - one file for each mode (``func`` and ``shift``) at each level
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - Without and with supply pins. Fill, tap and decap cells appear only in
+       the netlist with supply pins.
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - The sign-off's extraction, with maximum RC at slow and minimum RC at
+       fast.
+   * - constraints
+     - ``LEVEL_MODE_CORNER.sdc``
+     - Each mode (``func``, ``shift``) as the sign-off read it at each corner.
 
-The partition's abstract and timing views come from ``make dle_source-views``.
-They are written one corner to a session, from the ``func`` constraints
-without the input driver, so that no arc contains the driving cell twice.
-Until the partition is routed they rest on placement parasitics and an ideal
-clock, and their figures are estimates.
+The same target reads every view back in a fresh session and stops with an
+error if one is missing or fails. The abstracts and Liberty files are read in
+OpenROAD with the kit's technology LEF, and the layouts in KLayout. Each
+netlist is linked against the Liberty files, and with its parasitics and
+constraints it must reproduce the sign-off's worst setup and hold slack to
+within 1 ps at every corner and mode. The top's Liberty must give the worst
+input and output path of the top's sign-off to within 1% of the clock period
+at the slow and fast corners.
 
-The block itself is timed with an ``sg13g2_buf_4`` on every input and 10 fF
-on every output. Apply your own driver and load in the chip's constraints.
+Read the constraint files with ``set_cmd_units -time ns -capacitance fF
+-resistance kohm``, which are the units that the sign-off wrote them in. Their
+budgets are given against a reference register, which is the port register
+nearest the mean clock arrival at that corner.
 
-Placement and pins
-==================
+The Liberty files carry nominal delays. Apply your on-chip variation to their
+cell delays as you do to your own cells. In the top's Liberty the setup and
+hold constraints at the inputs already contain the block's 5% derates,
+because a derate on a check value can't express a late data path measured
+against an early clock. Do not derate them again. The ten landing pads appear
+there as ``pg_pin`` entries. The timing views have no input driver. Set your
+own driver and load in your constraints. The block itself was timed with an
+``sg13g2_buf_4`` on every input and 10 fF on every output.
+
+Placement and ports
+===================
 
 The block is a 2:1 rectangle of 4,880.64 x 2,440.32 um. The partitions fill
-the southern 1,811 um and the top logic a band along the north edge. Pins
-are on three edges only. The south edge carries no signal pin.
+the southern 1,811 um in source order from west to east, and the top logic
+with the two screen SRAMs fills a band along the north edge. The south edge
+carries no signal pin. Pins on the north edge are on Metal2, and pins on the
+west and east edges on Metal3.
 
-====== =========================================================================
-edge   pins
-====== =========================================================================
-west   ``in_valid[3:0]`` and ``in_data[127:0]``, spread over the band, source 0
-       lowest. The sample generator abuts this edge.
-east   ``out_valid`` and ``out_data[31:0]``, at the middle of the band
-north  ``clk`` and ``rst_n`` at the centre, between the screen memories. The APB
-       port between 14% and 24% of the width, with scan chain 20 beside it at
-       25%. ``epoch_tick``, ``scan_en``, ``test_mode`` and chains 16 to 19 at 62%
-       to 64%. Each partition's four chains near 8%, 32%, 68% and 88%.
-====== =========================================================================
+Each budget is the time outside the block, counted from the mean clock
+arrival at the block's port registers. An input may arrive up to its budget
+after that clock edge, and an output leaves the block with its budget still
+to go before the next edge.
 
-Supply taps
-===========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 28 10 20
 
-The block expects the chip's TopMetal2 to come down at five VDD and VSS tap
-pairs at fixed places: 10%, 50% and 90% of the width along the north edge,
-and 30% and 70% along the south edge. At each tap the VDD pad is to the west
-and the VSS pad to the east, 10 um apart. Each pad is 60 x 60 um on
-TopMetal1 and is the end of a 60 um wide bar of its own net that runs up to
-600 um along the edge, away from the other pad. You must land TopVia2 on the
-pads only.
+   * - ports
+     - edge
+     - position (um)
+     - clock
+     - budget
+   * - ``in_valid``, ``in_data``
+     - west
+     - y 1,840 to 2,411, source 0 lowest
+     - clk
+     - 3.8 ns in
+   * - ``out_valid``, ``out_data``
+     - east
+     - y 2,065 to 2,186
+     - clk
+     - 3.4 ns out
+   * - ``clk``, ``rst_n``
+     - north
+     - x 2,435.5 and 2,445.1
+     -
+     -
+   * - ``epoch_tick``
+     - north
+     - x 3,025.9
+     - clk
+     - 4.3 ns in
+   * - ``scan_en``, ``test_mode``
+     - north
+     - x 3,035.5 and 3,045.6
+     -
+     -
+   * - ``pclk``, ``presetn``
+     - north
+     - x 683.5 and 688.3
+     -
+     -
+   * - ``psel``, ``penable``, ``pwrite``, ``pprot``, ``pstrb``, ``paddr``
+     - north
+     - x 693 to 826
+     - pclk
+     - 9 ns in
+   * - ``pwdata``
+     - north
+     - x 830 to 993
+     - pclk
+     - 9 ns in
+   * - ``prdata``, ``pready``, ``pslverr``
+     - north
+     - x 998 to 1,171
+     - pclk
+     - 9 ns out
+   * - ``scan_in`` and ``scan_out`` 0 to 3
+     - north
+     - x 390 to 411
+     - clk
+     - 10 ns
+   * - ``scan_in`` and ``scan_out`` 4 to 7
+     - north
+     - x 1,562 to 1,582
+     - clk
+     - 10 ns
+   * - ``scan_in`` and ``scan_out`` 8 to 11
+     - north
+     - x 3,318 to 3,339
+     - clk
+     - 10 ns
+   * - ``scan_in`` and ``scan_out`` 12 to 15
+     - north
+     - x 4,295 to 4,315
+     - clk
+     - 10 ns
+   * - ``scan_in`` and ``scan_out`` 16 to 19
+     - north
+     - x 3,055 to 3,124
+     - clk
+     - 10 ns
+   * - ``scan_in`` and ``scan_out`` 20
+     - north
+     - x 1,220 to 1,225
+     - pclk
+     - 10 ns
 
-======= ============= ==================== ====================
-tap     centre x (um) VDD pad x (um)       VSS pad x (um)
-======= ============= ==================== ====================
-``N10`` 488.06        423.06 to 483.06     493.06 to 553.06
-``N50`` 2,440.32      2,375.32 to 2,435.32 2,445.32 to 2,505.32
-``N90`` 4,392.58      4,327.58 to 4,387.58 4,397.58 to 4,457.58
-``S30`` 1,464.19      1,399.19 to 1,459.19 1,469.19 to 1,529.19
-``S70`` 3,416.45      3,351.45 to 3,411.45 3,421.45 to 3,481.45
-======= ============= ==================== ====================
+The scan ports have their budget in the ``shift`` mode only. In the ``shift``
+mode every other port also has 10 ns each way, against the 40 ns period.
 
-North pads span the top 60 um of the die and south pads the bottom 60 um.
-The x positions follow from the die width. The pins are named ``VDD_N10``, ``VSS_N10`` and so on.
-
-The block's static drop is within 1.1% in the top grid and 0.5% in a
-partition at the sustained workload, which makes 2% at 1.25 times that
-power. The drop in the chip's TopMetal2 and TopVia2 is not part of these
-figures and counts against the chip's own budget.
+``rst_n`` and ``presetn`` are asynchronous. Their paths inside the block are
+bounded to 8.5 ns and have no hold check, so you need not time their
+assertion. ``pprot`` is not read.
 
 Clocks
 ======
 
-``clk`` enters at the middle of the north edge. The insertion delay from the
-``clk`` port to every flop and SRAM clock pin is at most 5.1 ns, with a skew
-of at most 0.7 ns across the block, to match the generator and receiver
-blocks on the same clock. The top's trunk aims each partition clock pin at
-2.0 ns after the ``clk`` port at the slow corner, and the partition's own
-tree adds 2.3 ns. With the port driver and the 5% late derate the total is
-about 4.66 ns. The partition's timing views are written from its routed and
-extracted database with zero source latency, so the top's trunk delay to each
-partition pin is what sets the partition's clock arrival in the top's
-analysis. The tree builder balances the band's flops against the clock tree
-path that the view states, which at the slow corner is about 0.5 ns shorter
-than the arrival that the partition's sign-off measures at its flops, so the
-top's register tree starts behind a chain of clock buffers that moves the
-band's flops 0.45 ns later.
+``clk`` enters at the middle of the north edge. The block's clock tree is
+built to reach every flop and SRAM, the partitions included, within 5.1 ns
+and with a skew of at most 0.7 ns, to match the sample generator and the
+receiver on the same clock. Balance your generator and receiver against the
+mean arrival at the port registers below, which is also where the port
+budgets count from.
 
-``pclk`` is asynchronous to ``clk`` and not held to the insertion target.
-Every crossing between the two is bounded to 8.5 ns in the block's
-constraints, and both crossings use two-flop synchronisers. Your constraints
-must not time ``pclk`` against ``clk`` beyond that bound.
+.. list-table:: Clock arrival at the port registers
+   :header-rows: 1
+   :widths: 16 14 35 35
 
-Port budgets
-============
+   * - clock
+     - corner
+     - mean arrival at the port registers
+     - largest distance of a port register from the mean
+   * - ``clk``
+     - slow
+     - |clk_slow_arrival|
+     - |clk_slow_skew|
+   * - ``clk``
+     - fast
+     - |clk_fast_arrival|
+     - |clk_fast_skew|
+   * - ``pclk``
+     - slow
+     - |pclk_slow_arrival|
+     - |pclk_slow_skew|
+   * - ``pclk``
+     - fast
+     - |pclk_fast_arrival|
+     - |pclk_fast_skew|
 
-Each budget is the time outside the block, counted from the mean clock
-arrival at the block's port registers. An input may arrive up to its budget
-after the clock edge, and an output leaves the block with its budget still
-to go before the next edge. The block meets the rest of the period.
+The figures come from the top's sign-off of |clock_run|, with a
+``sg13g2_buf_4`` driving each clock port and the 5% derates. Across every
+``clk`` sink of the block the flat timing of |flat_run| gives an insertion of
+at most |flat_slow_insertion| at slow and |flat_fast_insertion| at fast, with a
+spread of |flat_slow_skew| at slow and |flat_fast_skew| at fast. The spread at
+slow is over the 0.7 ns target, and the block is not signed off on it yet.
 
-============================================ ====== ========== =================================
-ports                                        clock  budget     note
-============================================ ====== ========== =================================
-``in_valid``, ``in_data``                    clk    3.8 ns in  the sample generator abuts
-``out_valid``, ``out_data``                  clk    3.4 ns out to the receiver
-``epoch_tick``                               clk    4.3 ns in  from the timing block
-``psel``, ``penable``, ``pwrite``,           pclk   9 ns in
-``paddr``, ``pwdata``, ``pstrb``, ``pprot``
-``prdata``, ``pready``, ``pslverr``          pclk   9 ns out
-every port in the ``shift`` mode             both   10 ns      40 ns period
-============================================ ====== ========== =================================
+.. |clock_run| replace:: noumea_dle-route-2
+.. |clk_slow_arrival| replace:: 2.970 ns
+.. |clk_slow_skew| replace:: 0.195 ns
+.. |clk_fast_arrival| replace:: 1.307 ns
+.. |clk_fast_skew| replace:: 0.089 ns
+.. |pclk_slow_arrival| replace:: 0.599 ns
+.. |pclk_slow_skew| replace:: 0.008 ns
+.. |pclk_fast_arrival| replace:: 0.255 ns
+.. |pclk_fast_skew| replace:: 0.006 ns
+.. |flat_run| replace:: noumea_dle-route-1
+.. |flat_slow_insertion| replace:: 3.367 ns
+.. |flat_fast_insertion| replace:: 1.589 ns
+.. |flat_slow_skew| replace:: 0.784 ns
+.. |flat_fast_skew| replace:: 0.392 ns
 
-``rst_n`` and ``presetn`` are asynchronous. Their paths inside the block are
-bounded to 8.5 ns, and you need not time their assertion.
+``pclk`` is asynchronous to ``clk`` and is not held to the insertion target.
+Every path between the two clocks is bounded to 8.5 ns in the block's
+constraints and passes a two-flop synchroniser. Do not time ``pclk`` against
+``clk`` beyond that bound.
 
-The partition abstract carries budgets of its own, which the top meets with
-one hop register beside each partition pin and up to 3.5 mm of buffered wire
-on its side. At the slow corner a ``sg13g2_dfrbp_1`` launches in 0.645 ns,
-the wire takes 1.706 ns and the capture flop needs 0.196 ns of setup.
+Supply
+======
 
-================================ ======================================= =========
-partition budget                 derivation                              value
-================================ ======================================= =========
-input, latest                    (0.645 + 1.706) x 1.05 = 2.47 ns         2.50 ns
-input, earliest                  0.141 x 0.95 at the fast corner         0.10 ns
-output, latest                   (1.706 + 0.196) x 1.05 = 2.00 ns         2.00 ns
-output, earliest                 hop register beside the pin             0.00 ns
-scan ports in the ``shift`` mode top budget of 10 ns plus the wire       12.00 ns
-================================ ======================================= =========
+The block draws its supply from the chip's TopMetal2 at five VDD and VSS tap
+pairs, at 10%, 50% and 90% of the width along the north edge and at 30% and
+70% along the south edge. Each tap is a pair of landing pads on TopMetal1, VDD
+to the west and VSS to the east, 10 um apart. The ten pads are the block's
+only supply pins (``VDD_N10`` to ``VSS_S70``) and the analysis of the block
+holds each of them at the nominal supply.
 
-Reset sequencing
-================
+The table gives each pad and the current that it carried in the static IR
+analysis of the top's sign-off of noumea_dle-route-1, at the sustained
+workload (457 mW) and scaled to 1.25 times that power. ``make
+handoff-pad-currents`` prints it from a sign-off's analysis. The currents rest
+on the typical-corner power of the SRAMs and are estimates.
 
-Assert both resets together at power-up and hold them low for at least
-160 ns. You can release them in either order. If r is the first ``clk`` edge
-at which the block samples ``rst_n`` high, the top accepts samples and ticks
-from edge r+3, the partitions run from edge r+5, and ``out_valid`` rises
-after edge r+25 and stays high. APB accesses are accepted from about 100 ns
-after ``rst_n`` rises.
+======= ==================== ==================== ===== ===========
+pad     x (um)               y (um)               mA    mA at 1.25x
+======= ==================== ==================== ===== ===========
+VDD_N10 423.06 to 483.06     2,380.32 to 2,440.32 45.0  56.2
+VSS_N10 493.06 to 553.06     2,380.32 to 2,440.32 89.1  111.4
+VDD_N50 2,375.32 to 2,435.32 2,380.32 to 2,440.32 64.9  81.1
+VSS_N50 2,445.32 to 2,505.32 2,380.32 to 2,440.32 72.7  90.9
+VDD_N90 4,327.58 to 4,387.58 2,380.32 to 2,440.32 87.3  109.1
+VSS_N90 4,397.58 to 4,457.58 2,380.32 to 2,440.32 47.4  59.2
+VDD_S30 1,399.19 to 1,459.19 0.00 to 60.00        94.7  118.3
+VSS_S30 1,469.19 to 1,529.19 0.00 to 60.00        85.9  107.4
+VDD_S70 3,351.45 to 3,411.45 0.00 to 60.00        88.9  111.1
+VSS_S70 3,421.45 to 3,481.45 0.00 to 60.00        85.6  107.0
+======= ==================== ==================== ===== ===========
 
-An APB access made before then completes with PSLVERR, so read ``ID`` until
-it returns 0x4E444C45. Then program the block in this order:
+The x positions of the pads are fixed by the tap positions. The top's power
+grid is being reworked so that bars of both nets run the full width of the
+north edge, and the pads' y extent and height may change with it. Take the pad
+rectangles from the abstract of the release that you integrate.
+
+What the chip provides
+----------------------
+
+The block draws nothing on TopMetal2 and its abstract has no TopMetal2 pin or
+obstruction, so you can route TopMetal2 anywhere over it. TopMetal1 is
+obstructed everywhere except on the ten pads, and you must land TopVia2 on
+the pads alone. Each pad must take its current at 1.25 times the workload
+within 70% of the technology's DC limits, which is up to 118 mA on the
+busiest pad. At 10 mA a TopVia2 cut and 16 mA/um of TopMetal2 this needs at
+least 17 TopVia2 cuts on each pad and at least 10.6 um of TopMetal2 width into
+it. Both nets must reach every pad. A pad left open moves its current onto
+the other pads of its net and voids the block's IR analysis.
+
+The block's static drop is shared out as 1.25% for the top's grid and 0.35% in
+a partition at 1.25 times the workload. The drop in your TopMetal2 and
+TopVia2 up to the pads is not part of these figures and counts against the
+chip's own budget.
+
+Antennas
+========
+
+The abstracts give for each signal pin the metal area behind it inside the
+block (``ANTENNAPARTIALMETALAREA``), the gate area that it reaches
+(``ANTENNAGATEAREA``) and the diode or driver diffusion on it
+(``ANTENNADIFFAREA``). Run your antenna check on the block with these
+figures. The kit's limit on a metal layer is a cumulative ratio of 200 to
+the gate area without a diode. An input that reaches one small cell (0.11 um2
+of gate) therefore takes only about 22 um2 of metal, counting the
+block's own, before it needs a diode or a jump to a higher layer near the
+pin. The table gives the state of the top's inputs in |antenna_run|.
+
+==================================== ================ =========================
+inputs                               gate area (um2)  diode
+==================================== ================ =========================
+``in_data``, ``in_valid``            0.11 to 0.73     ``in_data[88]`` and
+                                                      ``in_data[123]``
+``epoch_tick``                       0.21             none
+``clk``                              2.90             none
+``pclk``                             1.45             none
+``rst_n``, ``presetn``, APB requests 0.18             none
+``pprot``                            none             none, not connected inside
+``scan_en``                          0.18             yes
+``test_mode``                        0.31             none
+``scan_in``                          0.18 to 0.31     chains 4 to 8 and 11
+==================================== ================ =========================
+
+.. |antenna_run| replace:: noumea_dle-route-2
+
+Inside the block the partition pins connect only to the top's own wires. The
+partition's abstract from its views target has carried no antenna figures, so
+the top's sign-off could not check the antennas at the partition inputs. The
+hand-off abstract of ``dle_source`` adds them from the partition's database,
+where 25 of its 443 inputs have a diode, and the partition inputs are being
+given diodes and antenna figures in the partition's own views.
+
+Modes and scan
+==============
+
+========== =========== ============= ========================================
+mode       ``scan_en`` ``test_mode`` clocks
+========== =========== ============= ========================================
+``func``   0           0             ``clk`` 8.5106 ns, ``pclk`` 20 ns
+``shift``  1           1             ``clk`` and ``pclk`` 40 ns (25 MHz)
+========== =========== ============= ========================================
+
+The block is fully scanned with 21 chains. Chain 4k+j on ``scan_in[4k+j]``
+and ``scan_out[4k+j]`` is chain j of partition k (``u_source0`` to
+``u_source3``). Chains 16 to 19 hold the top's own ``clk`` flops, and chain 20
+holds the ``pclk`` flops of the APB port. No chain mixes clocks. The lengths
+below are those of noumea_dle-route-2 and dle_source-route-4, and scan
+insertion sets them anew in each build.
+
+========================= ============ ==========
+chains                    clock        flops
+========================= ============ ==========
+4k, 4k+1 and 4k+2         ``clk``      805 each
+4k+3                      ``clk``      804 each
+16 to 19                  ``clk``      1,075 each
+20                        ``pclk``     97
+========================= ============ ==========
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and
+``presetn`` at 1, and run ``clk`` and ``pclk`` at 25 MHz. ``test_mode``
+replaces every reset synchroniser and every flop of the reset pipeline with
+the reset port itself, so that no shifted value can reset a flop, and a reset
+port held low resets the flops behind it. Data enters on the rising edge of
+each chain's clock, and the first bit shifted in appears on ``scan_out``
+after as many edges as the chain has flops. Shift for at least 1,075 cycles
+to load or unload every chain. The clock gates are ``sg13g2_slgcp_1`` cells
+whose test enable is ``scan_en``, so every gated register shifts.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the APB side. Each is
+asserted asynchronously and released through a two-flop synchroniser. Hold
+each reset low for at least 160 ns (8 ``pclk`` and 18 ``clk`` cycles), alone
+or together, with both clocks running. ``rst_n`` needs 63 ns to stop the
+clock-crossing handshake from repeating a cut access, and ``presetn`` needs
+97 ns to outlast an access that the ``clk`` side has already taken.
+
+At power-up assert both resets together. You can release them in either
+order. If r is the first ``clk`` edge at which the synchroniser samples
+``rst_n`` high (r can move by one edge with the release's distance from it),
+the block runs as follows.
+
+================================================================= ==========
+event                                                             after edge
+================================================================= ==========
+top's internal reset released                                     r+2
+first edge at which the top takes ``in_valid`` and ``epoch_tick`` r+3
+partitions' internal reset released                               r+4
+``out_valid`` high, carrying the input of edge r+3                r+25
+================================================================= ==========
+
+APB accesses are accepted from about 100 ns after ``rst_n`` rises. An access
+made before then completes with PSLVERR, so read ``ID`` until it returns
+0x4E444C45. Then program the block in this order:
 
 1. Write every screen entry that a pierce point can reach, if the screens
    are used. The SRAMs power up with unknown contents.
 2. Write each source's shadow registers and ``CONTROL``.
-3. Write 1 to ``COMMIT.ARM``. The next ``epoch_tick`` from the timing block
-   loads the set.
+3. Write 1 to ``COMMIT.ARM``. The next ``epoch_tick`` loads the set.
 
 You can reset either domain alone. A ``rst_n`` pulse clears every register
-and restarts the streams, and the screen memories keep their contents. A
-``presetn`` pulse resets the APB port alone, and the streams continue.
+and restarts the streams, and the screen memories keep their contents. An APB
+access made during the pulse, or in flight when it starts, completes with
+PSLVERR unless its acknowledge was already on its way. A ``presetn`` pulse
+resets the APB port alone, and the streams continue.
 
-Scan
-====
+Estimates
+=========
 
-The block has 21 scan chains. In the ``shift`` mode, hold ``scan_en`` and
-``test_mode`` at 1 and run ``clk`` and ``pclk`` at 25 MHz (40 ns).
-``test_mode`` replaces every reset synchroniser and reset pipeline flop with
-the reset ports, so keep ``rst_n`` and ``presetn`` high while shifting.
+The following figures rest on an abstract view or on a typical-only model and
+are estimates.
 
-============== ============ ============================================
-chains         clock        flops
-============== ============ ============================================
-0 to 15        ``clk``      chain 4k+j is chain j of ``u_source`` k, 769, 769, 769 and 767 flops
-16 to 19       ``clk``      the top's own ``clk`` flops
-20             ``pclk``     the APB port
-============== ============ ============================================
-
-No chain mixes clocks or holds more than about 1,200 flops, and none ends on
-the first stage of a synchroniser. The chain lengths are set by scan
-insertion in each level's flow.
+* The top's sign-off times each partition by its Liberty view, so its slack
+  leaves out the paths inside the partitions and its clock figures count only
+  the top's own registers. The flat timing over both levels covers these, and
+  the hand-off's read-back checks that the top's Liberty matches the top's
+  sign-off at its ports.
+* The Liberty views time a lumped load at each input, so the driver that you
+  attach sees more capacitance than the wire that it drives. At the slow
+  corner this makes the worst input path about 60 ps more pessimistic than
+  the block's own analysis.
+* The power, the IR drop and the pad currents use the SRAMs' typical-corner
+  power, with the energy of the idle write cycles added to each two-port SRAM
+  from the kit's typical figure, and each partition counts with the power of
+  its own sign-off run.
