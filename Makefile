@@ -271,6 +271,15 @@ ir_flat_runs = status=0; pids=; \
   grep -h "^ir_maps: \(FAIL\|PASS\|pass drop\|pass density\|net \|VDD \|VSS \|.* (.* s, peak\)" $(1)_VDD.log $(1)_VSS.log; \
   exit $$status
 
+# Rebuild only the grid of a routed top, to judge a grid change with the flat maps
+# before a full run: make grid-rebuild GRID_DB=... then make ir-maps-flat IR_TOP_DB=build/grid/grid.odb
+GRID_DB ?= $(NOUMEA_DLE_RESULTS)/6_final.odb
+.PHONY: grid-rebuild
+grid-rebuild:
+	mkdir -p build/grid
+	set -o pipefail; TOP_FLOW=$(CURDIR)/flow/noumea_dle GRID_DB=$(GRID_DB) GRID_OUT=build/grid/grid.odb \
+	  openroad -no_init -threads 4 -exit scripts/grid_rebuild.tcl 2>&1 | tee build/grid/rebuild.log
+
 .PHONY: ir-maps ir-maps-source ir-maps-top ir-maps-flat ir-maps-selftest
 ir-maps: ir-maps-source ir-maps-top ir-maps-flat
 

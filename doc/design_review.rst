@@ -221,3 +221,30 @@ Findings
        only after a whole four-phase handshake, and a tick can load only
        after a later commit write, so no port sees the extra cycle.
      - ``registers`` and ``epoch`` with unchanged figures
+   * - G1
+     - The two south bars of a tap pair cannot overlap in x. At the 30% tap
+       (x = 1,464 um, inside ``u_source1``) one bar would lie south of the
+       other, and the outer net's straps would cross the inner bar on the
+       partition's Metal5. Only one-way south bars can be built, and an
+       estimate gave about 1.15% to 1.3% at 1.25 times against the top's
+       first share of 1.375%.
+     - high
+     - South bars of a pair run in opposite directions, VDD west and VSS
+       east, each to the next channel. The drop limit is shared as 1.25% in
+       the top and 0.35% in a partition at the workload, 2.0% together at
+       1.25 times.
+     - flat maps at 1.25 times on the grid rebuild of noumea_dle-route-2,
+       then sign-off ``ir`` at both levels and ``make ir-maps``
+   * - G2
+     - Sideways current from the top's potentials overloads the partition's
+       Metal1 rails before its Metal5. A rail reaches its allowance at
+       0.095 mV/um, Metal5 at 0.144 mV/um. A bar end that just meets the
+       Metal5 rule runs the rails at about 150% of their allowance, and
+       neither level's own analysis sees it.
+     - high
+     - South bars end in channels, and ``u_source2`` is mirrored so that both
+       south taps, where the two bars of a pair end, lie over SRAM columns.
+       Current density is judged flat, with each partition's whole grid in
+       the top's analysis.
+     - flat current-density maps at 1.25 times with the worst segment per
+       layer of both levels (``make ir-maps-flat``)

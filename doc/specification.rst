@@ -640,9 +640,20 @@ band is set by its wiring and by the 2:1 outline, not by its cells.
 
 Each source's shadow registers, pierce registers and interpolator share sit
 above its partition. The input stage is at the west end and the combiner at
-the east end. The two screen SRAMs stand side by side at the top of the band
-near the middle, pins facing south, with a 60 um gap through which ``clk``
-and ``rst_n`` come down from the north edge.
+the east end. The two screen SRAMs stand side by side near the middle of the
+band, pins facing south, with a 60 um gap through which ``clk`` and ``rst_n``
+come down from the north edge. Their top edge is held 7.56 um below the
+north bars' Metal5 bridges (see Power grid).
+
+The band has no rows under the north bars and their bridges, from
+y = 2,238.32 um up. That leaves the band's rows about 2.2 mm2 after the
+SRAMs and their halo are taken out, and the top's cells fill them to about
+25% before buffering and repair.
+
+``u_source2`` is placed mirrored (MY), with its SRAM column at its east side,
+so that the 70% south tap lies over SRAMs rather than over logic. The other
+three partitions are unrotated. At 30% the tap already lies over
+``u_source1``'s SRAM column.
 
 These sizes follow from the first flow netlists. They are first estimates
 until both levels have been placed and routed at them.
@@ -652,7 +663,8 @@ Power grid
 
 Supply comes from the chip's TopMetal2 at five VDD and VSS tap pairs, at 10%,
 50% and 90% along the north edge and 30% and 70% along the south edge. The
-block never draws TopMetal2.
+block never draws TopMetal2. Every TopMetal1 strap of each net is fed from a
+pad through TopMetal1, and lower metal carries current only locally.
 
 .. list-table::
    :header-rows: 1
@@ -662,21 +674,21 @@ block never draws TopMetal2.
      - layers
      - connection
    * - top
-     - TopMetal1 straps over the whole die, 10 um wide, each net every 40 um
-       (VDD at x = 20.08 + 40k um, VSS 20 um later). In the band, Metal5
-       straps 1.0 um wide every 37.8 um, each midway between two Metal1 rails,
-       and via stacks two cuts wide from the Metal1 rails to TopMetal1. Over
-       each screen SRAM, Metal5 straps 2 um wide every 20 um.
-     - TopVia1 onto each partition's Metal5 straps
+     - TopMetal1 straps over the whole die, 12 um wide, each net every 40 um
+       (VDD at x = 10 + 40k um, VSS 20 um later). Along the north edge a VDD
+       bar and, inside it, a VSS bar run the whole width of the die. VDD
+       straps pass under the VSS bar on Metal5 bridges. In the band, Metal5
+       straps 1.0 um wide every 37.8 um and via stacks two cuts wide from the
+       Metal1 rails to TopMetal1. Over each screen SRAM, Metal5 straps 2 um
+       wide every 20 um.
+     - TopVia1 onto each partition's Metal5 straps, at strap crossings and
+       under the south bars
    * - partition
      - Metal1 rails (0.44 um) on every row. Metal4 straps over the logic,
        1.60 um wide, each net every 76.80 um, cut at the SRAMs. Metal5 straps
        over the whole partition to its edge, 1.60 um wide, each net every
        41.58 um, dropped by Via4 onto the SRAMs' Metal4 supply stripes.
      - the Metal5 straps are the partition's supply pins
-
-The TopMetal1 straps take half of the layer, which leaves the landing bars
-within the layer's 70% density limit.
 
 The partition's Metal5 pitch is set by the SRAM's VDD! periphery stripe,
 which is 47.045 um tall. A 1.60 um strap lies wholly over that stripe on every
@@ -687,21 +699,127 @@ carries the read data, and the straps leave 88% of its tracks free. An 80 um
 channel has about 167 free Metal5 tracks and 190 Metal3 tracks for its 64 read
 data bits, 64 write data bits and two address buses.
 
-At each tap the two nets' landing pads, 60 x 60 um each, lie side by side
-and 10 um apart, VDD to the west. Each pad feeds a TopMetal1 bar of its own
-net that runs 600 um along the edge away from the other pad (less at 10% and
-90%, where the die edge clips it). The other net's straps stop 5 um short of
-the bar. The top's supply pins are the ten pads alone (``VDD_N10`` to
-``VSS_S70``), so that the drop along the bars is part of the analysis.
+Bars and pads
+-------------
 
-The sustained power is first estimated at 240 mW, which is 200 mA from
-1.2 V or 40 mA a tap. A bar fed at one end, with its load taken off evenly
-along it, drops I R / 2. At 0.021 ohm per square for TopMetal1, 40 mA along 600 um of a bar W um wide
-drops 0.04 x 0.021 x 600 / W / 2 = 0.252 / W V. The top's share of the drop
-is 1.1% of 1.2 V, 13.2 mV. Giving the bars 4.2 mV (0.35%) sets W = 60 um and
-leaves the rest to the straps, the band and the vias. At 1.25 times (50 mA a
-tap) a bar drops 5.2 mV (0.44%) and carries at most 0.8 mA/um, against
-10.5 mA/um allowed.
+Every bar is three TopMetal1 strips 26 um wide with 4 um splits, 86 um in
+all, because TopMetal1 wider than 30 um needs a slit. The VDD bar lies along
+the north edge (y = 2,354.32 to 2,440.32 um) and the VSS bar 8 um inside it
+(y = 2,260.32 to 2,346.32 um). VSS straps run into the VSS bar. Each VDD
+strap stops 6 um short of the VSS bar, widens to 20 um there, and goes on as
+a Metal5 bridge 20 um wide and 96 um long under the VSS bar into the VDD bar,
+with a TopVia1 array of at least 299 cuts at each end.
+
+At each tap the two pads are 60 um wide, 10 um apart, VDD to the west. The
+north VDD pads lie on the VDD bar along the edge and the north VSS pads on
+the VSS bar, 94 um further south. At each south tap the VDD bar runs west
+from its pad and the VSS bar east from its pad, 86 um tall, so that no bar
+crosses another net. Each south bar ends 5 um short of the next channel
+between partitions, where no partition rail or strap spans the step to the
+unfed straps beyond. The other net's straps stop 5 um short of a south bar,
+and the bar joins the partition's Metal5 pins of its net under it by TopVia1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - VDD bar (x, um)
+     - VSS bar (x, um)
+   * - N10, N50, N90
+     - 0 to 4,880.64
+     - 0 to 4,880.64
+   * - S30
+     - 1,225.16 to 1,459.19
+     - 1,469.19 to 2,435.32
+   * - S70
+     - 2,445.32 to 3,411.45
+     - 3,421.45 to 3,655.48
+
+The top's supply pins are the ten pads alone (``VDD_N10`` to ``VSS_S70``),
+so that the drop along the bars is part of the analysis. The pad centres
+that the analysis feeds are given in the integration notes.
+
+Sizing
+------
+
+The sustained power measured on the first routed top is 457 mW, which is
+381 mA a net from 1.2 V, and 476 mA at 1.25 times, about 95 mA a tap on
+average.
+
+A north bar between two north taps 1,952 um apart is fed from both ends and
+carries the current of the straps between them. If the north end of the
+straps takes 70% of the current, that is about 0.7 x 476 x 1,952 / 4,880 =
+133 mA, 67 mA from each end, at 1.25 times. A bar fed at one end with its
+load taken off evenly drops I R / 2, so the bar drops
+0.067 x 0.021 x 976 / 78 / 2 = 8.8 mV at midpoint and carries at most
+0.86 mA/um against the 10.5 mA/um allowed. Two strips (52 um) would drop
+13 mV, most of the top's share.
+
+A TopMetal1 strap 12 um wide takes about 476 x 0.88 / 122 = 3.4 mA of
+partition current at 1.25 times, down 600 um of band and then off evenly
+over 1,800 um of partition. Fed from the north alone it drops
+3.4 mA x 0.021 / 12 x (600 + 1,800 / 2) = 8.9 mV. Straps of 12 um take 60%
+of TopMetal1, and the bars bring it to about 65%, within the layer's 70%.
+
+A bridge carries one strap's north current, at most 5.4 mA at 1.25 times in
+the grid rebuild below, against 20 x 2 x 0.7 = 28 mA for 20 um of Metal5. Its
+20 x 96 um of Metal5 is 0.5 ohm, 2.7 mV at that current, and its 299 TopVia1
+cuts at each end carry 18 uA each against 0.98 mA.
+
+The partition rails carry sideways current wherever the top's potentials
+differ between two same-net straps over logic. A 0.44 um rail reaches its
+allowance, 0.7 x 1 mA/um x 0.44 um = 0.31 mA, at
+0.31 mA x 0.135 / 0.44 = 0.095 mV/um, about 3.8 mV between straps 40 um
+apart, while a strap fed from the north alone ends some 9 mV above one that a
+south bar also feeds. So no bar ends over logic: the south bars end in
+channels, and both south taps lie over SRAM columns, where Metal5 alone
+carries the step and reaches its allowance only at 0.144 mV/um.
+
+Drop shares
+-----------
+
+The static drop is at most 2% per rail at 1.25 times the sustained power.
+The drops of the two levels add, so the limit is shared out as 1.25% for the
+top and 0.35% for a partition at the sustained power, 1.6% in total, which is
+2.0% at 1.25 times. In the grid rebuild below the top's 13.2 mV at 1.25 times
+splits into about 1 mV in the pads and bars near the taps, up to 8 mV along
+the north bars midway between taps, about 4 mV down the straps and below
+1 mV in bridges and vias.
+
+Supply current density must stay under 70% of the DC limits of the
+technology LEF at 1.25 times on every segment of both levels, judged flat
+with each partition's whole grid in the top's analysis: TopMetal1 15 mA/um,
+Metal1 1 mA/um, Metal2 to Metal5 2 mA/um, TopVia1 1.4 mA and Via1 to Via4
+0.4 mA a cut.
+
+The grid was judged first on a copy of the routed top noumea_dle-route-2, with
+only the grid rebuilt (``make grid-rebuild``), the band's cells squeezed
+below the bars and the sign-off's instance power, of which 10,968 top cells
+had no entry and took their cell's mean. These figures are estimates.
+
+.. list-table:: Flat maps at 1.25 times on the grid rebuild of noumea_dle-route-2
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - limit
+   * - whole drop
+     - 1.248%
+     - 1.215%
+     - 2.0%
+   * - top share
+     - 1.102%
+     - 0.955%
+     - 1.5625%
+   * - partition share
+     - 0.299%
+     - 0.405%
+     - 0.4375%
+   * - worst density, share of the allowance
+     - 64% (top Metal1)
+     - 66% (partition Metal1)
+     - 100%
 
 Sustained workload and power
 ----------------------------
@@ -719,16 +837,6 @@ The addition counts at both levels. It is stated in the partition's limits.
 At the top, a hardened partition's power defaults to the power of its own
 run, which includes it. Where a run uses another power for the partition,
 the addition must be stated explicitly there too.
-
-IR drop and current density
----------------------------
-
-The static drop is at most 2% per rail at 1.25 times the sustained power.
-The drops of the two levels add, so the limit is shared out as 1.1% for the
-top and 0.5% for a partition at the sustained power, 1.6% in total, which is
-2.0% at 1.25 times. Supply current density must stay under 70% of the DC
-limits of the technology LEF at 1.25 times: TopMetal1 15 mA/um, Metal5
-2 mA/um, TopVia1 1.4 mA and Via4 0.4 mA a cut.
 
 Clock tree
 ==========

@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $macros] > 0}] macros_found "[llength $macros] macros"
 foreach inst $macros {
   set orient [$inst getOrient]
-  verdict [expr {$orient in {R0 MX}}] orientation/[$inst getName] "$orient, unrotated wanted"
+  verdict [expr {$orient in {R0 MX MY}}] orientation/[$inst getName] "$orient, unrotated (R0, MX or MY) wanted"
   set status [$inst getPlacementStatus]
   verdict [expr {$status in {FIRM LOCKED COVER}}] fixed/[$inst getName] $status
 }

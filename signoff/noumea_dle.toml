@@ -24,11 +24,12 @@ workload = "test=workload"
 from_ns = "sustained_start_ns"
 
 # The ten landing pads are the only supply points, so the bars' own drop counts.
-# Centres of the 60 um pads, VDD west of VSS at each tap, on the 4,880.64 x 2,440.32 um die.
-sources.VDD = [["TopMetal1", 453.06, 2410.32], ["TopMetal1", 2405.32, 2410.32], ["TopMetal1", 4357.58, 2410.32],
-               ["TopMetal1", 1429.19, 30.0], ["TopMetal1", 3381.45, 30.0]]
-sources.VSS = [["TopMetal1", 523.06, 2410.32], ["TopMetal1", 2475.32, 2410.32], ["TopMetal1", 4427.58, 2410.32],
-               ["TopMetal1", 1499.19, 30.0], ["TopMetal1", 3451.45, 30.0]]
+# Centres of the pads' middle strips, VDD west of VSS at each tap, on the 4,880.64 x 2,440.32 um
+# die. The north VDD pads lie on the outer bar along the edge, the north VSS pads on the inner bar.
+sources.VDD = [["TopMetal1", 453.06, 2397.32], ["TopMetal1", 2405.32, 2397.32], ["TopMetal1", 4357.58, 2397.32],
+               ["TopMetal1", 1429.19, 43.0], ["TopMetal1", 3381.45, 43.0]]
+sources.VSS = [["TopMetal1", 523.06, 2303.32], ["TopMetal1", 2475.32, 2303.32], ["TopMetal1", 4427.58, 2303.32],
+               ["TopMetal1", 1499.19, 43.0], ["TopMetal1", 3451.45, 43.0]]
 
 # Modes
 [[mode]]

@@ -98,11 +98,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export TOP_SDC = $(DLE_ROOT)/constraints/noumea_dle_func.sdc
 
-# The partition's sign-off run measures its flops' clock 1.94 ns after its port at the slow
-# corner, 1.85 ns of it behind the clock pin, and its view's clock tree path gives 1.27 to
-# 1.39 ns.
-export TOP_PARTITION_LATENCY = 1.85
-
 # Repair margins
 # Long band wires read slower once extracted than at global route, so repair keeps half
 # of each slew and capacitance limit in hand.

@@ -8,12 +8,33 @@ estimate_parasitics -placement
 puts "noumea_dle: constraints read against the built tree"
 
 # Meet the partitions' flops
-# The tree builder balances the band against the clock tree path in the partition's timing
-# view, which at the slow corner reads about half a nanosecond shorter than the arrival that
-# the partition's own sign-off measures at its flops. Clock buffers in front of the register
-# tree's root and of each clock gate move the band's flops to the partitions' mean arrival,
-# their clock pins' arrival plus TOP_PARTITION_LATENCY. The screen SRAMs follow too, since
-# the skew target covers their clock pins.
+# The partition's slow timing view, written from its routed and extracted layout, gives the
+# earliest and latest clock arrival at its flops from its clock pin. The tree builder puts the
+# partitions and screen SRAMs on one macro tree and the band's flops on another, and balances
+# them only coarsely. Clock buffers in front of the register tree's root and of each clock gate
+# therefore move the band's flops to the middle of the partitions' flop arrivals, and the
+# screen SRAMs to the earliest partition flop, which also gives their read access the most
+# time. Every buffer added here is counted in the log.
+proc view_latency {libraries} {
+  foreach library $libraries {
+    if {![string match *dle_source*slow*.lib [file tail $library]]} continue
+    set file [open $library]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach kind {min max} {
+      set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+      if {![regexp $pattern $text -> value]} {
+        error "noumea_dle: no ${kind}_clock_tree_path in $library"
+      }
+      lappend found $value
+    }
+    puts "noumea_dle: partition view $library gives clock tree paths [join $found { to }] ns"
+    return $found
+  }
+  error "noumea_dle: no slow timing view of dle_source among the libraries"
+}
+
 proc clock_sinks {net} {
   set sinks {}
   set queue [list $net]
@@ -51,6 +72,7 @@ proc slow_mean {names} {
   return [expr {$sum / max($count, 1) * 1e9}]
 }
 
+set ::delay_buffers 0
 proc delay_branch {label sinks target args} {
   set start [slow_mean $sinks]
   set added 0
@@ -60,13 +82,19 @@ proc delay_branch {label sinks target args} {
     estimate_parasitics -placement
     incr added
   }
+  incr ::delay_buffers $added
   puts [format "noumea_dle: %2d buffers move %-30s from %.3f to %.3f ns, target %.3f" \
     $added $label $start [slow_mean $sinks] $target]
 }
 
 set block [ord::get_db_block]
+lassign [view_latency $::env(ADDITIONAL_SLOW_LIBS)] earliest latest
 set partition_pins [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == dle_source"] -filter "name == clk"] {get_full_name $pin}]
-set target [expr {[slow_mean $partition_pins] + $::env(TOP_PARTITION_LATENCY)}]
+set pin_mean [slow_mean $partition_pins]
+set target [expr {$pin_mean + ($earliest + $latest) / 2.0}]
+set sram_target [expr {$pin_mean + $earliest}]
+puts [format "noumea_dle: partition clock pins at %.3f ns, band flops aimed at %.3f ns and screen SRAMs at %.3f ns" \
+  $pin_mean $target $sram_target]
 
 set root_net [$block findNet clk_regs]
 if {$root_net eq "NULL"} {
@@ -85,7 +113,7 @@ foreach sram [$block getInsts] {
   set pin [[$sram findITerm A_CLK] getBBox]
   set location [list [$pin xMin] [expr {[$pin yMin] - 10000}]]
   set label [string map {\\ "" [ "" ] "" . _} [$sram getName]]
-  delay_branch $label [list "[$sram getName]/A_CLK"] $target \
+  delay_branch $label [list "[$sram getName]/A_CLK"] $sram_target \
     -load_pins [list "[$sram getName]/A_CLK"] \
     -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
 }
@@ -98,6 +126,8 @@ foreach gate [$block getInsts] {
     -load_pins [list "[$gate getName]/CLK"] \
     -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
 }
+
+puts "noumea_dle: $::delay_buffers delay buffers in the clock tree"
 
 # Report the tree before repair
 source $::env(TOP_FLOW)/clock_report.tcl

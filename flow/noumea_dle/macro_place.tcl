@@ -38,9 +38,13 @@ foreach inst $partitions {
   set partition_top [expr {$core_y0 + [[$inst getMaster] getHeight] / double($dbu)}]
   set x [expr {$x + $partition_width + $channel}]
 }
+# Mirror a partition whose logic column lies under a south tap
+source $::env(TOP_FLOW)/grid_plan.tcl
+mirror_partitions $block $partitions
+
 puts [format "noumea_dle: band from %.2f to %.2f um, %.2f um tall" $partition_top $core_y1 [expr {$core_y1 - $partition_top}]]
 
-# Put the screen memories side by side at the top of the band, pins facing south
+# Put the screen memories side by side below the north bars, pins facing south
 # The memories' pins lie on their south edge in R0. A 60 um gap between them at the
 # die centre lets clk and rst_n come straight down from the north edge.
 set memories [macros_of $block RM_IHPSG13_1P_*]
@@ -49,7 +53,8 @@ set row_height 3.78
 set centre [expr {($core_x0 + $core_x1) / 2.0}]
 set memory_width [expr {[[[lindex $memories 0] getMaster] getWidth] / double($dbu)}]
 set memory_height [expr {[[[lindex $memories 0] getMaster] getHeight] / double($dbu)}]
-set rows_below [expr {floor(($core_y1 - $core_y0 - $memory_height) / $row_height)}]
+source $::env(TOP_FLOW)/grid_plan.tcl
+set rows_below [expr {floor(($::grid_zone_y0 - 7.56 - $core_y0 - $memory_height) / $row_height)}]
 set memory_y [expr {$core_y0 + $rows_below * $row_height}]
 set memory_x [expr {floor(($centre - $gap / 2.0 - [llength $memories] / 2.0 * $memory_width) / 0.48) * 0.48}]
 foreach inst $memories {

@@ -22,19 +22,20 @@ foreach inst [$block getInsts] {
 }
 
 # Top grid: TopMetal1 straps over the whole die, Metal5 straps and Metal1 rails in the band
-# TopMetal1 carries 10 um of each net every 40 um, half the layer, which leaves room
+# TopMetal1 carries 12 um of each net every 40 um, 60% of the layer, which leaves room
 # under its 70% density limit for the landing bars. The Metal5 straps are 1 um wide, midway
 # between two rails, every ten rows: a 2 um strap, or one over a rail, leaves the rail beside
 # it without a via stack and pdngen stops with PDN-0179.
 set row_height 3.78
 set band_pitch [expr {10 * $row_height}]
 set band_offset [expr {ceil(($band_y0 - $core_y0 + 10.0) / $row_height) * $row_height + $row_height / 2.0 - 0.5}]
-set band_straps [expr {int(($core_y1 - $core_y0 - $band_offset - 10.0) / $band_pitch)}]
+source $::env(TOP_FLOW)/grid_plan.tcl
+set band_straps [expr {int(($::grid_zone_y0 - $core_y0 - $band_offset - 10.0) / $band_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer Metal5 -width 1.0 -pitch $band_pitch -offset $band_offset \
   -number_of_straps $band_straps
-add_pdn_stripe -grid top -layer TopMetal1 -width 10.0 -pitch 40.0 -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal1 -width 12.0 -pitch 40.0 -offset 10.0 -extend_to_boundary
 puts [format "noumea_dle: band %.2f to %.2f um, %d Metal5 strap pairs" $band_y0 $core_y1 $band_straps]
 
 # Join the band's Metal1 rails to TopMetal1 by via stacks
