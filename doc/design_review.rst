@@ -248,3 +248,30 @@ Findings
        the top's analysis.
      - flat current-density maps at 1.25 times with the worst segment per
        layer of both levels (``make ir-maps-flat``)
+   * - G3
+     - The revised grid's description left out how the three strips of a bar
+       are joined and where the band's Metal5 straps end, and gave each
+       bridge 96 um where the span from strap end to VDD bar with both via
+       overlaps is 126 um. Strips joined only at the pads would leave 26 um
+       of bar and 1.62% of top drop at 1.25 times, and band Metal5 straps
+       under the bridges would short VSS to VDD.
+     - medium
+     - The specification states the drawn grid: VSS straps across all three
+       strips of the VSS bar and VDD strap pieces across the VDD bar every
+       40 um, band Metal5 straps and stacks ending below the bridges, bridges
+       126 um long with 23 x 16 and 23 x 13 TopVia1 arrays and up to 3 mV of
+       drop at 1.25 times.
+     - flat maps at 1.25 times on the grid rebuild and on the routed top
+   * - G4
+     - The north bars ran flush with the die's west and east edges, leaving
+       no TopMetal1 space to an abutting block.
+     - low
+     - The bars start 1 um inside both edges.
+     - sign-off ``drc`` on the routed top
+   * - G5
+     - The capture flops' rails in the channels between the SRAM pairs cross
+       the steps at both south taps, so Metal5 does not carry the step alone.
+       A resistive model put them at 60% of their allowance.
+     - low
+     - The flat analysis judges them with every other rail.
+     - flat current-density maps at 1.25 times

@@ -645,10 +645,10 @@ band, pins facing south, with a 60 um gap through which ``clk`` and ``rst_n``
 come down from the north edge. Their top edge is held 7.56 um below the
 north bars' Metal5 bridges (see Power grid).
 
-The band has no rows under the north bars and their bridges, from
-y = 2,238.32 um up. That leaves the band's rows about 2.2 mm2 after the
-SRAMs and their halo are taken out, and the top's cells fill them to about
-25% before buffering and repair.
+The band has no rows under the north bars and their bridges, so its last
+row ends at y = 2,237.76 um. Its rows then cover 427.14 x 4,860.48 um =
+2.08 mm2, about 1.86 mm2 once the SRAMs and their halo are taken out, and the
+top's cells fill them to about 29% before buffering and repair.
 
 ``u_source2`` is placed mirrored (MY), with its SRAM column at its east side,
 so that the 70% south tap lies over SRAMs rather than over logic. The other
@@ -664,7 +664,8 @@ Power grid
 Supply comes from the chip's TopMetal2 at five VDD and VSS tap pairs, at 10%,
 50% and 90% along the north edge and 30% and 70% along the south edge. The
 block never draws TopMetal2. Every TopMetal1 strap of each net is fed from a
-pad through TopMetal1, and lower metal carries current only locally.
+pad through a TopMetal1 bar, each VDD strap by way of a short Metal5 bridge
+under the VSS bar, and lower metal carries current only locally.
 
 .. list-table::
    :header-rows: 1
@@ -679,7 +680,7 @@ pad through TopMetal1, and lower metal carries current only locally.
        bar and, inside it, a VSS bar run the whole width of the die. VDD
        straps pass under the VSS bar on Metal5 bridges. In the band, Metal5
        straps 1.0 um wide every 37.8 um and via stacks two cuts wide from the
-       Metal1 rails to TopMetal1. Over each screen SRAM, Metal5 straps 2 um
+       Metal1 rails to TopMetal1, both ending below the bridges. Over each screen SRAM, Metal5 straps 2 um
        wide every 20 um.
      - TopVia1 onto each partition's Metal5 straps, at strap crossings and
        under the south bars
@@ -703,21 +704,27 @@ Bars and pads
 -------------
 
 Every bar is three TopMetal1 strips 26 um wide with 4 um splits, 86 um in
-all, because TopMetal1 wider than 30 um needs a slit. The VDD bar lies along
-the north edge (y = 2,354.32 to 2,440.32 um) and the VSS bar 8 um inside it
-(y = 2,260.32 to 2,346.32 um). VSS straps run into the VSS bar. Each VDD
-strap stops 6 um short of the VSS bar, widens to 20 um there, and goes on as
-a Metal5 bridge 20 um wide and 96 um long under the VSS bar into the VDD bar,
-with a TopVia1 array of at least 299 cuts at each end.
+all, because TopMetal1 wider than 30 um needs a slit, and no plate reaches
+the 35 x 35 um above which the slit density rule applies. The north bars run
+from 1 um inside the die's west edge to 1 um inside its east edge, the VDD
+bar along the north edge (y = 2,354.32 to 2,440.32 um) and the VSS bar 8 um
+inside it (y = 2,260.32 to 2,346.32 um). Each VSS strap runs across all three
+strips of the VSS bar, and a 12 um piece of each VDD strap across all three
+strips of the VDD bar, so the strips are tied every 40 um. Each VDD strap
+stops 6 um short of the VSS bar, widens to 20 um there, and goes on as a
+Metal5 bridge 20 um wide and 126 um long (y = 2,240.32 to 2,366.32 um) under
+the VSS bar into the VDD bar, with TopVia1 arrays of 23 x 16 and 23 x 13
+cuts in its 14 um and 12 um overlaps.
 
 At each tap the two pads are 60 um wide, 10 um apart, VDD to the west. The
 north VDD pads lie on the VDD bar along the edge and the north VSS pads on
 the VSS bar, 94 um further south. At each south tap the VDD bar runs west
 from its pad and the VSS bar east from its pad, 86 um tall, so that no bar
-crosses another net. Each south bar ends 5 um short of the next channel
-between partitions, where no partition rail or strap spans the step to the
-unfed straps beyond. The other net's straps stop 5 um short of a south bar,
-and the bar joins the partition's Metal5 pins of its net under it by TopVia1.
+crosses another net. Each south bar ends inside the next channel between
+partitions, 5 um short of its centre, where no partition rail or strap spans
+the step to the unfed straps beyond. The other net's straps stop 5 um short of a south bar,
+and the bar joins the partition's Metal5 pins of its net under it by TopVia1. The south bars
+lie from y = 0 to 86 um.
 
 .. list-table::
    :header-rows: 1
@@ -762,9 +769,10 @@ over 1,800 um of partition. Fed from the north alone it drops
 of TopMetal1, and the bars bring it to about 65%, within the layer's 70%.
 
 A bridge carries one strap's north current, at most 5.4 mA at 1.25 times in
-the grid rebuild below, against 20 x 2 x 0.7 = 28 mA for 20 um of Metal5. Its
-20 x 96 um of Metal5 is 0.5 ohm, 2.7 mV at that current, and its 299 TopVia1
-cuts at each end carry 18 uA each against 0.98 mA.
+the grid rebuild below, against 20 x 2 x 0.7 = 28 mA for 20 um of Metal5.
+Between the centres of its via arrays it has about 113 um of Metal5, 0.58
+ohm, which drops 3.1 mV at that current and under 0.3 mV at the median
+0.45 mA. Its 299 TopVia1 cuts at each end carry 18 uA each against 0.98 mA.
 
 The partition rails carry sideways current wherever the top's potentials
 differ between two same-net straps over logic. A 0.44 um rail reaches its
@@ -772,8 +780,10 @@ allowance, 0.7 x 1 mA/um x 0.44 um = 0.31 mA, at
 0.31 mA x 0.135 / 0.44 = 0.095 mV/um, about 3.8 mV between straps 40 um
 apart, while a strap fed from the north alone ends some 9 mV above one that a
 south bar also feeds. So no bar ends over logic: the south bars end in
-channels, and both south taps lie over SRAM columns, where Metal5 alone
-carries the step and reaches its allowance only at 0.144 mV/um.
+channels, and both south taps lie over SRAM columns, where Metal5 carries most
+of the step and reaches its allowance only at 0.144 mV/um. The rails of the
+capture flops in the channels between the SRAM pairs still cross the step
+there, and the flat analysis judges them with the rest.
 
 Drop shares
 -----------
@@ -783,8 +793,8 @@ The drops of the two levels add, so the limit is shared out as 1.25% for the
 top and 0.35% for a partition at the sustained power, 1.6% in total, which is
 2.0% at 1.25 times. In the grid rebuild below the top's 13.2 mV at 1.25 times
 splits into about 1 mV in the pads and bars near the taps, up to 8 mV along
-the north bars midway between taps, about 4 mV down the straps and below
-1 mV in bridges and vias.
+the north bars midway between taps, about 4 mV down the straps and up to
+3 mV in a bridge.
 
 Supply current density must stay under 70% of the DC limits of the
 technology LEF at 1.25 times on every segment of both levels, judged flat
@@ -793,9 +803,12 @@ Metal1 1 mA/um, Metal2 to Metal5 2 mA/um, TopVia1 1.4 mA and Via1 to Via4
 0.4 mA a cut.
 
 The grid was judged first on a copy of the routed top noumea_dle-route-2, with
-only the grid rebuilt (``make grid-rebuild``), the band's cells squeezed
-below the bars and the sign-off's instance power, of which 10,968 top cells
-had no entry and took their cell's mean. These figures are estimates.
+only the grid rebuilt (``make grid-rebuild``): the screen SRAMs moved below
+the bars, ``u_source2`` mirrored, the rows under the bars removed and the
+band's cells squeezed into the rows left, with the sign-off's instance power,
+of which 10,968 top cells had no entry and took their cell's mean. These
+figures are estimates until the flat maps of the routed revision replace
+them.
 
 .. list-table:: Flat maps at 1.25 times on the grid rebuild of noumea_dle-route-2
    :header-rows: 1

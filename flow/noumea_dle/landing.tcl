@@ -169,9 +169,10 @@ set vss_straps [straps_of $vss $top_metal]
 clear_area $vdd 0.0 $::grid_bridge_y0 $die_x1 $die_y1
 clear_area $vss 0.0 $::grid_inner_y0 $die_x1 $die_y1
 
-# Draw the north bars
-draw_bar $vdd $top_metal 0.0 $die_x1 $::grid_outer_y0 $::grid_outer_y1
-draw_bar $vss $top_metal 0.0 $die_x1 $::grid_inner_y0 $::grid_inner_y1
+# Draw the north bars, half a TopMetal1 space inside the die's west and east edges
+set edge 1.0
+draw_bar $vdd $top_metal $edge [expr {$die_x1 - $edge}] $::grid_outer_y0 $::grid_outer_y1
+draw_bar $vss $top_metal $edge [expr {$die_x1 - $edge}] $::grid_inner_y0 $::grid_inner_y1
 
 # Run each VSS strap through both strips of the VSS bar
 foreach strap $vss_straps {
