@@ -79,6 +79,8 @@ proc hold_flops {block source} {
   return $flops
 }
 
+# Keep each fence to the rows below the north bars
+source $::env(TOP_FLOW)/grid_plan.tcl
 for {set unit 0} {$unit < [llength $memories]} {incr unit} {
   set flops [unit_flops $block $unit]
   if {![llength $flops]} break
@@ -91,7 +93,7 @@ for {set unit 0} {$unit < [llength $memories]} {incr unit} {
     set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu / $dbu}]
   }
   set memory [[lindex $memories $unit] getBBox]
-  set top [[$block getCoreArea] yMax]
+  set top [expr {min([[$block getCoreArea] yMax], round($::grid_zone_y0 * $dbu))}]
   set bottom [expr {[$memory yMin] - $halo}]
   set height [expr {($top - $bottom) / double($dbu)}]
   set width [expr {round(ceil($area / 0.6 / $height / 0.48) * 0.48 * $dbu)}]
