@@ -63,21 +63,57 @@ dle_source-views: dle_source-place
 	    > $(DLE_SOURCE_BUILD)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
-# Timing views and abstract of the routed partition, from extracted wires
-.PHONY: dle_source-final-views
-dle_source-final-views: dle_source-final
-	for corner in slow typ fast; do \
+# Sign-off's parasitics of the routed partition, one SPEF a corner
+DLE_SOURCE_PARASITICS = $(DLE_SOURCE_BUILD)/parasitics_run
+DLE_SOURCE_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+DLE_SOURCE_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: dle_source-parasitics
+dle_source-parasitics: dle_source-final
+	$(SIGNOFF) run signoff/dle_source.toml -j $(THREADS) --only parasitics --out $(DLE_SOURCE_PARASITICS)
+	ls $(DLE_SOURCE_PARASITICS)/parasitics/{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef
+
+# Timing views and abstract of the routed partition, on sign-off's parasitics
+# Each session checks its view's clock tree path against the arrival that it measures at the
+# registers, and the abstract is read back to check its antenna areas.
+dle_source_final_view = (for corner in slow typ fast; do \
 	  case $$corner in \
-	    slow) libs="$(DLE_SOURCE_SLOW_LIBS)" ;; \
-	    typ) libs="$(DLE_SOURCE_TYP_LIBS)" ;; \
-	    fast) libs="$(DLE_SOURCE_FAST_LIBS)" ;; \
+	    slow) libs="$(DLE_SOURCE_SLOW_LIBS)"; spef=slow_1p08V_125C ;; \
+	    typ) libs="$(DLE_SOURCE_TYP_LIBS)"; spef=typ_1p20V_25C ;; \
+	    fast) libs="$(DLE_SOURCE_FAST_LIBS)"; spef=fast_1p32V_m40C ;; \
 	  esac; \
 	  $(DLE_SOURCE_TOOL_ENV) DLE_VIEW_CORNER=$$corner DLE_VIEW_LIBS="$$libs" \
 	  DLE_VIEW_ODB=$(DLE_SOURCE_RESULTS)/6_final.odb DLE_VIEW_DIR=$(DLE_SOURCE_BUILD)/abstract_final \
-	  DLE_VIEW_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  openroad -no_init -threads 4 -exit flow/dle_source/views.tcl \
-	    > $(DLE_SOURCE_BUILD)/final_views_$$corner.log 2>&1 || exit 1; \
+	  DLE_VIEW_SPEF=$(DLE_SOURCE_PARASITICS)/parasitics/$$spef.spef DLE_VIEW_CELL_LEFS="$(DLE_SOURCE_CELL_LEFS)" \
+	  DLE_VIEW_SIGNOFF_REPORT=$(CURDIR)/build/signoff/dle_source/report.json $(1) \
+	  openroad -no_init -threads 4 -exit flow/dle_source/views.tcl > $(2)_$$corner.log 2>&1; \
+	  status=$$?; grep "^dle_source:" $(2)_$$corner.log; [ $$status = 0 ] || exit 1; \
+	done)
+
+.PHONY: dle_source-final-views dle_source-final-views-selftest
+dle_source-final-views: dle_source-parasitics
+	$(call dle_source_final_view,,$(DLE_SOURCE_BUILD)/final_views)
+	CHECK_TECH_LEF=$(DLE_SOURCE_TECH_LEF) CHECK_LEF=$(DLE_SOURCE_BUILD)/abstract_final/dle_source.lef \
+	  openroad -python -no_init -exit flow/dle_source/check_abstract.py
+
+# Show that the checks fail on a view whose clock tree path is 0.2 ns short and on an abstract
+# without antenna areas
+DLE_SOURCE_VIEW_SELFTEST = $(DLE_SOURCE_BUILD)/views_selftest
+dle_source-final-views-selftest:
+	mkdir -p $(DLE_SOURCE_VIEW_SELFTEST)
+	for corner in slow typ fast; do \
+	  awk '/max_clock_tree_path/ { count = 2 } count && /values\(/ { match($$0, /[-0-9.]+/); \
+	    sub(/[-0-9.]+/, sprintf("%.5f", substr($$0, RSTART, RLENGTH) - 0.2)); count-- } { print }' \
+	    $(DLE_SOURCE_BUILD)/abstract_final/dle_source_$$corner.lib > $(DLE_SOURCE_VIEW_SELFTEST)/dle_source_$$corner.lib; \
 	done
+	! $(call dle_source_final_view,DLE_VIEW_CHECK=$(DLE_SOURCE_VIEW_SELFTEST)/dle_source_$$corner.lib,$(DLE_SOURCE_VIEW_SELFTEST)/short)
+	grep -q "FAIL view/slow" $(DLE_SOURCE_VIEW_SELFTEST)/short_slow.log
+	grep -v "ANTENNA" $(DLE_SOURCE_BUILD)/abstract_final/dle_source.lef > $(DLE_SOURCE_VIEW_SELFTEST)/no_antenna.lef
+	! CHECK_TECH_LEF=$(DLE_SOURCE_TECH_LEF) CHECK_LEF=$(DLE_SOURCE_VIEW_SELFTEST)/no_antenna.lef \
+	  openroad -python -no_init -exit flow/dle_source/check_abstract.py > $(DLE_SOURCE_VIEW_SELFTEST)/no_antenna.log 2>&1
+	grep -q "check abstract: FAIL" $(DLE_SOURCE_VIEW_SELFTEST)/no_antenna.log
+	@echo "dle_source-final-views-selftest: the checks failed on the short view and the bare abstract, as they must"
 
 # Picture of the routed partition
 .PHONY: dle_source-picture

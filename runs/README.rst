@@ -125,6 +125,16 @@ and all three corners.
      - 0 (router), DRC deck clean
      - 44,728
      - 614,129
+   * - dle_source-route-5
+     - 798cf57 (working tree)
+     - routed, GDS, whole sign-off (PASS)
+     - +0.576
+     - 0.00
+     - +0.134
+     - 0
+     - 0 (router), DRC deck clean
+     - 45,400
+     - 620,596
    * - noumea_dle-place-6
      - before be5154e
      - placement, global route

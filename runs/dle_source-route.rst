@@ -97,3 +97,71 @@ and the leaf wire gives their clock pins up to 245 ps at typical. The next
 run moves such leaf buffers to the centre of their sinks after the tree,
 which brought the worst pin from 483 ps to 164 ps at the slow corner in a
 trial on run 3's tree.
+
+Tree blockages, chain ends, input diodes and views (run 5)
+----------------------------------------------------------
+
+Run 4 left two capture-flop clock pins over the typical slew limit::
+
+  fail slew/func/typ_1p20V_25C: 178.07 ps (at most 150), u_ring.bank_data_q[78]$_DFF_P_/CLK; 2 of 3219 pins over
+
+Their leaf buffer sat at the top edge of bank 3, 295 um from its two flops in
+the channel below it, and the router took the leaf wire round the east end of
+the bank (about 1.3 mm, 210 fF). The placement estimate drew the wire
+straight across at 56 ps, so the move of slow leaves after the tree missed it.
+The cause is in the tree builder. It merges touching blockages and keeps only
+the bounding box of each merged shape, and the west corridor touched all four
+SRAMs, so the tree saw one box over the whole column, channels included
+(``CTS-0201 1 blockages``). Every buffer meant for a channel was pushed out to
+the column's edges, 38 leaves ended more than 40 um from their flops, and
+legalisation moved cells up to 240 um. The tree now sees one box for each run
+of SRAMs with no rows between them, the corridor taken in beside it
+(``CTS-0201 3 blockages``), and the corridor is restored after the tree. The
+leaf move after the tree now also takes any leaf more than the cluster
+diameter from its flops and feeds it from a nearby buffer whose wire crosses
+no SRAM.
+
+The chains ended on the last flop whose name showed a synchronous clear, but
+synthesis names a register ``$_SDFF_`` whatever drives the clear, and the ring
+buffer's taps clear on a data valid. Chains now end on a flop whose D input is
+constant, or whose reset pin is active, with ``rst_n`` held low through the
+test-mode bypass (542 flops). The chains end on ``u_ring.write_index[1]`` and
+``u_phase.diff1[48]``, ``[10]`` and ``[0]``.
+
+Every input pin has an ``sg13g2_antennanp`` at its pin (443 diodes, placed
+before global routing), and the abstract gives each signal pin its antenna
+areas on the pin's layer, read back with the kit's technology LEF.
+
+The final views are written on the SPEF of ``signoff run --only parasitics``
+(75 s), one corner a session. A first routed run of this kind kept the hold
+margin at 0.08 ns and missed hold at one SRAM data input::
+
+  fail hold/func/fast_1p32V_m40C: -0.024701 ns (at least 0), smp_data_q[15]$_DFF_P_/Q to u_ring.g_bank[3].u_ram.u_ram/A_DIN[15]
+
+Global routing had repaired that path to +0.081 ns. Run 5 repairs hold with
+0.15 ns in hand (605 hold buffers after the tree, against 59) and passes every
+check: ``SIGNOFF PASS dle_source: 29 passed``.
+
+==============================  ==================  ==================
+figure                          run 4               run 5
+==============================  ==================  ==================
+setup, func, slow (ns)          +0.681              +0.576
+hold, worst mode and corner     +0.014              +0.134 (func, fast)
+clock slew, worst at typ (ps)   178.1               131.2
+clock latency, mean, slow (ns)  1.920               1.931
+clock skew (ns)                 0.323               0.401
+view clock tree path, slow      1.393 rise          1.945 rise
+latest arrival, slow (ns)       1.826 rise          1.945 rise
+power at the workload (mW)      101.03              100.95
+static drop (signoff, ir)       0.23%               0.19%
+cell area (um2)                 614,129             620,596
+==============================  ==================  ==================
+
+The view and the measured arrival agree to 1 ps at every corner, and the
+check fails on the run 4 view (1.393 ns against 1.826 ns measured) and on a
+view 0.2 ns short (``make dle_source-final-views-selftest``). The latest
+arrivals are Farrow flops on leaves 240 to 242, whose level-7 buffer stands
+across an SRAM from them, and the worst clock slew is now
+``u_ring.bank_data_q[123]``, on a level-7 net across an SRAM. Neither is moved
+yet. ``make scan-shift-source`` and ``make four-state-source`` pass on the
+final netlist. The top has not been rebuilt against these views.

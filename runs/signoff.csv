@@ -3,18 +3,18 @@ dle_source,bench_composite_samples_per_cycle,1
 dle_source,bench_latency_cycles,23
 dle_source,bench_phase_error_mrad,0.2588
 dle_source,bench_sustained_start_ns,30499.8
-dle_source,cell_area_um2,614129
+dle_source,cell_area_um2,620596
 dle_source,core_area_um2,2.13286e+06
 dle_source,die_area_um2,2.15914e+06
 dle_source,excepted_endpoints,0
 dle_source,exceptions,4
-dle_source,hold_slack_ns,0.01385
+dle_source,hold_slack_ns,0.13358
 dle_source,period_ns,8.5106
-dle_source,power_mw,101.034
-dle_source,setup_slack_ns,0.681208
+dle_source,power_mw,100.952
+dle_source,setup_slack_ns,0.576434
 dle_source,synth_cells,44325
 dle_source,timed_endpoints,13372
-dle_source,wire_length_um,1.75317e+06
+dle_source,wire_length_um,1.76225e+06
 noumea_dle,bench_composite_samples_per_cycle,1
 noumea_dle,bench_latency_cycles,23
 noumea_dle,bench_phase_error_mrad,0.2588

@@ -69,15 +69,20 @@ export PRE_DETAIL_PLACE_TCL = $(DLE_FLOW)/detail_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(DLE_FLOW)/tree_blockages.tcl
 
 # Repair after the tree in a hook of our own, which reads the port budgets against it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DLE_FLOW)/cts.tcl
 
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(DLE_FLOW)/input_diodes.tcl
+
 # Repair margins
 # The SRAM interface nets detour in the pin channels after detailed routing, so repair
-# sizes them with half the limit in hand.
-export HOLD_SLACK_MARGIN = 0.08
+# sizes them with half the limit in hand. Hold at the SRAM data inputs lost up to 0.11 ns
+# from global routing to sign-off, so hold is repaired with 0.15 ns in hand.
+export HOLD_SLACK_MARGIN = 0.15
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 50
 

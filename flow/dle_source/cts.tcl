@@ -1,5 +1,15 @@
 # Timing repair after the clock tree
 
+# Put the west corridor back in place of the tree's SRAM blockages
+set block [ord::get_db_block]
+foreach blockage $::tree_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach box $::tree_corridor {
+  odb::dbBlockage_create $block {*}$box
+}
+puts "dle_source: west corridor blocked again"
+
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(DLE_ROOT)/constraints/dle_source_func.sdc
@@ -10,37 +20,113 @@ source $::env(DLE_FLOW)/clock_report.tcl
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Move the clock leaves that reach the capture flops along the SRAMs
-# The tree builder leaves some leaf buffers of the rows of capture flops off the row, and the
-# leaf wire then gives their clock pins up to 480 ps of slew at the slow corner. Each such
-# leaf buffer moves to the centre of its sinks, and its input wire, driven by a buffer with
-# fewer loads, takes the distance.
+# Move the clock leaves to their flops
+# A leaf buffer left across an SRAM from its flops gets a leaf wire that the router takes round
+# the SRAM's end (1.3 mm for 300 um, 178 ps of slew at typical), while the placement estimate
+# draws it straight across, so slew alone misses it. Each leaf buffer that lies more than the
+# cluster diameter from its flops, or whose flops see a slew above 0.17 ns, moves with its dummy
+# loads to the centre of its flops. It then takes its clock from the nearest buffer of the level
+# above whose wire to it crosses no SRAM and which drives fewer than eight loads.
+set srams [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+set registers [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  dict set registers [get_full_name $pin] 1
+}
+set leaf_reach [expr {$::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
 set moved_leaves 0
+set fed_leaves 0
 foreach pass {1 2} {
   set leaf_nets {}
   foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name [get_nets -of_objects $pin]]
     if {[get_property $pin slew_max] > 0.17} {
-      dict set leaf_nets [get_full_name [get_nets -of_objects $pin]] 1
+      dict set leaf_nets $name 1
+    } elseif {[string match clknet_leaf_* $name] && ![dict exists $leaf_nets $name]} {
+      dict set leaf_nets $name 0
     }
   }
+
+  # Find the nets that feed the leaf buffers, with their drivers
+  set feeds [dict create]
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set feed [[[$iterm getInst] findITerm A] getNet]
+      foreach load [$feed getITerms] {
+        if {[$load isOutputSignal]} {
+          set box [[$load getInst] getBBox]
+          dict set feeds $feed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [expr {[llength [$feed getITerms]] - 1}]]
+        }
+      }
+    }
+  }
+
   foreach name [dict keys $leaf_nets] {
     set x 0
     set y 0
     set count 0
+    set dummies {}
     foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      if {![dict exists $registers [get_full_name $pin]]} {
+        lappend dummies [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        continue
+      }
       set box [[sta::sta_to_db_pin $pin] getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
       incr count
     }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
     set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
     set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    $leaf setLocation [expr {$x / $count}] [expr {$y / $count}]
+    set box [$leaf getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {![dict get $leaf_nets $name] && $distance <= $leaf_reach} continue
+    foreach inst [concat [list $leaf] $dummies] {
+      if {[[$inst getMaster] isBlock]} continue
+      $inst setLocation $x $y
+    }
     incr moved_leaves
+
+    # Feed it from the nearest buffer of the level above that reaches it past the SRAMs
+    set input [$leaf findITerm A]
+    if {![dict exists $feeds [$input getNet]]} continue
+    set best [$input getNet]
+    set best_distance inf
+    dict for {feed place} $feeds {
+      lassign $place feed_x feed_y loads
+      if {$loads >= 8 && $feed ne [$input getNet]} continue
+      set crossed 0
+      foreach sram $srams {
+        if {min($x, $feed_x) < [$sram xMax] && max($x, $feed_x) > [$sram xMin] &&
+            min($y, $feed_y) < [$sram yMax] && max($y, $feed_y) > [$sram yMin]} {
+          set crossed 1
+        }
+      }
+      set reach [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+      if {!$crossed && $reach < $best_distance} {
+        set best $feed
+        set best_distance $reach
+      }
+    }
+    if {$best ne [$input getNet]} {
+      set old [$input getNet]
+      $input disconnect
+      $input connect $best
+      dict set feeds $best [lreplace [dict get $feeds $best] 2 2 [expr {[lindex [dict get $feeds $best] 2] + 1}]]
+      dict set feeds $old [lreplace [dict get $feeds $old] 2 2 [expr {[lindex [dict get $feeds $old] 2] - 1}]]
+      incr fed_leaves
+    }
   }
   estimate_parasitics -placement
 }
-puts "dle_source: $moved_leaves clock leaf buffers moved to their sinks"
+puts "dle_source: $moved_leaves clock leaf buffers moved to their sinks, $fed_leaves of them fed from a nearer buffer"
 
 # Repair slew and capacitance with the margins of placement, then setup at the slow corner
 # and hold at the fast one

@@ -10,6 +10,29 @@ set clock_net [[$block findBTerm clk] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 
+# Find the flops that reset clears
+# Hold rst_n asserted through the test-mode bypass and take the flops whose D input is then
+# constant. Synthesis names a register with a synchronous clear $_SDFF_ whatever drives the
+# clear, and many clear on a data valid (the ring buffer's taps) rather than on reset.
+set_case_analysis 0 [get_ports rst_n]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set cleared [dict create]
+foreach pin [get_pins -of_objects [all_registers] -filter "lib_pin_name == D"] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    dict set cleared [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+  }
+}
+foreach pin [get_pins -of_objects [all_registers] -filter "lib_pin_name == RESET_B"] {
+  if {[sta::pin_sim_logic_value $pin] eq "0"} {
+    dict set cleared [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+  }
+}
+unset_case_analysis [get_ports rst_n]
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+puts "dle_source: [dict size $cleared] flops are cleared by reset"
+
 # Collect the scan flops with their placed centres
 set flops {}
 foreach inst [$block getInsts] {
@@ -44,17 +67,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
 
-  # End the chain on the last flop with a reset, so that scan_out is known after reset.
-  # Synthesis names each register by its kind, and the reset kinds carry their reset value.
+  # End the chain on the last flop that reset clears, so that scan_out is known after reset.
+  # A synchroniser's first stage never ends a chain.
+  set last ""
   for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
-    if {[regexp {\$_(SDFFC?E?_|DFFE?_P[NP][01])} [[lindex $order $i] getName]]} {
-      set last [lindex $order $i]
+    set inst [lindex $order $i]
+    if {[dict exists $cleared $inst] && ![string match {*meta$_*} [$inst getName]]} {
+      set last $inst
       set order [concat [lreplace $order $i $i] [list $last]]
       break
     }
   }
-  if {![regexp {\$_(SDFFC?E?_|DFFE?_P[NP][01])} [[lindex $order end] getName]]} {
-    error "dle_source: chain $chain has no flop with a reset to end on"
+  if {$last eq ""} {
+    error "dle_source: chain $chain has no flop cleared by reset to end on"
   }
 
   # Take scan_in through a port buffer beside the first flop

@@ -8,7 +8,7 @@ The documents are in doc/: the specification (doc/specification.rst), the ports 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and have been through a whole `signoff run`: the partition ends SIGNOFF OPEN (clock slew at two pins), the top SIGNOFF FAIL (slack, electrical, IR, DRC at the landing pads, levels, and three items answered since in the configuration). The RTL is frozen at be5154e (see the specification). Figures below come from the partition's run dle_source-route-4 and the top's run noumea_dle-route-1, both built from commit 63fb075, unless a row names another run; noumea_dle-route-2 was built from commit 33bcdd0, which holds the RTL change after the freeze. The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist and parasitics under each instance.
+The design is not signed off. Both levels are routed to GDS and have been through a whole `signoff run`: the partition ends SIGNOFF PASS (dle_source-route-5), the top SIGNOFF FAIL (slack, electrical, IR, DRC at the landing pads, levels, and three items answered since in the configuration). The RTL is frozen at be5154e (see the specification). Figures below come from the partition's run dle_source-route-4 and the top's run noumea_dle-route-1, both built from commit 63fb075, unless a row names another run; noumea_dle-route-2 was built from commit 33bcdd0, which holds the RTL change after the freeze. The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist and parasitics under each instance.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -18,24 +18,24 @@ The design is not signed off. Both levels are routed to GDS and have been throug
 | coverage, lines and branches | at least 90% | top 99.5% and 98.7%, partition 99.2% and 98.7% | signoff coverage |
 | top mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants, noumea_dle-route-1 |
 | partition mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, dle_source-route-4 |
-| partition setup at slow, 5% OCV | slack at least 0 | +0.681 ns | signoff slack, dle_source-route-4 |
-| partition hold, every mode and corner | slack at least 0 | +0.014 ns (shift, fast) | signoff slack, dle_source-route-4 |
+| partition setup at slow, 5% OCV | slack at least 0 | +0.576 ns | signoff slack, dle_source-route-5 |
+| partition hold, every mode and corner | slack at least 0 | +0.134 ns (func, fast) | signoff slack, dle_source-route-5 |
 | top setup at slow, on the partition's views | slack at least 0 | -0.468 ns, 5 endpoints (pending); -2.165 ns over 1,471 in route-1 | signoff slack, noumea_dle-route-2 (33bcdd0) |
 | top hold, every mode and corner | slack at least 0 | -0.127 ns at a screen SRAM's byte mask (pending) | signoff slack, noumea_dle-route-2 (33bcdd0) |
 | flat setup and hold at slow and fast, both modes | slack at least 0 | setup -1.377 ns (func, slow), hold -0.161 ns (slow) | `make flat-timing`, noumea_dle-route-1 |
 | clock insertion to every flop and SRAM, flat | at most 5.1 ns | 3.367 ns slow, 1.589 ns fast | `make flat-timing`, noumea_dle-route-1 |
 | clock skew, flat | within 0.7 ns | 0.784 ns slow (pending), 0.392 ns fast | `make flat-timing`, noumea_dle-route-1 |
-| partition static drop at the workload | 0.5% | 0.23% | signoff ir, dle_source-route-4 |
+| partition static drop at the workload | 0.5% | 0.19% | signoff ir, dle_source-route-5 |
 | top static drop at the workload, from the ten pads | 1.1% | 1.26% (pending) | signoff ir, noumea_dle-route-1 |
 | static drop at 1.25 times the workload, two levels added | 2% | 1.75% VDD, 1.87% VSS; the top alone 1.57% against its 1.375% (pending) | `make ir-maps`, noumea_dle-route-1 |
 | supply current density at 1.25 times | under 70% of the DC limits | partition at most 50% of that allowance; top 134% on the band's Metal1 rails and 366% on the partitions' southern Metal5 straps (pending) | `make ir-maps`, both runs |
-| DRC and LVS, partition | clean | clean (density rules not checked) | signoff drc, lvs, dle_source-route-4 |
+| DRC and LVS, partition | clean | clean (density rules not checked) | signoff drc, lvs, dle_source-route-5 |
 | DRC and LVS, top | clean | LVS clean; DRC 10 Slt.c.TM1 markers on the 60 um landing pads and bars (pending) | signoff drc, lvs, noumea_dle-route-1 |
 | outline | 2:1 | 4,880.64 x 2,440.32 um | `make check-floorplan-top` |
 | partition utilization at the start | 53% | 53.1% | `make check-floorplan-source` |
 | channels between partitions | at most 25 um | 20.16 um | `make check-floorplan-top` |
 | scan chains, shift simulation on the final netlists | every chain shifts | 21 chains at the top, 4 in the partition, all pass | `make scan-shift` |
-| control outputs after reset, four-state simulation | none unknown | partition chains 1 and 3 end on data registers, so `scan_out` is unknown for up to 22 cycles after reset (pending) | `make four-state` |
+| control outputs after reset, four-state simulation | none unknown | partition: none, every output known from 51 ns (dle_source-route-5); top not run since (pending) | `make four-state` |
 | power at the sustained workload | | partition 101.0 mW each, top 456.9 mW with its partitions | signoff power, both runs |
 | cells | 81,000 planned | 168,960 logic cells over all levels (the top and four partitions of 35,303); 36,883 placed in the top and 44,728 in each partition | signoff size and placement, both runs |
 
@@ -57,10 +57,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure, and eac
 - Top hold -0.127 ns at the screen SRAMs' inputs, since their clock is now delayed with the band's flops.
 - Route-2 was checked for timing, electrical, structure, crossings and clocks only; its whole sign-off, IR and DRC are not run. The whole top verdict is route-1's.
 - Top static drop 1.26% against the top's 1.1% share, worst at the partitions' centres, and current density over its allowance on the band's Metal1 rails and the partitions' southern Metal5 straps. The landing pads and bars, 60 um of TopMetal1, need slits (DRC Slt.c.TM1). The grid is the next work.
-- Partition clock slew: two capture-flop clock pins at 178 ps against 150 ps at typical.
 - Flat skew 0.784 ns at slow: the screen SRAMs' clocks arrive 3.37 ns, the earliest partition flops 2.58 ns.
-- Four-state: partition chains 1 and 3 end on data registers that take SRAM words after reset, so their `scan_out` bits are unknown for up to 22 cycles after both resets end.
-- The tool does not see the partition's input antennas at the top (no ANTENNAGATEAREA in its abstract); no antenna diodes are placed at those inputs yet.
+- Four-state at the top: not run since the partition chains were made to end on registers that reset clears.
+- The top has not been rebuilt against the partition's new views, whose clock tree path is 1.95 ns at slow (1.39 ns before), nor with its abstract's antenna areas.
 
 ## Building
 
@@ -72,7 +71,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and every own check |
 | `make bench`, `make coverage`, `make mutants` (and `-source`) | `signoff run --only` on each level |
 | `make dle_source-final`, `make noumea_dle-final` | each level's flow to GDS |
-| `make dle_source-final-views` | the partition's abstract LEF and Liberty (slow, typ, fast), one corner a session |
+| `make dle_source-final-views` | the partition's abstract LEF with antenna areas and Liberty (slow, typ, fast) on sign-off's parasitics, one corner a session, with the latency and abstract checks |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-maps` | the own checks on the final netlists and databases |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make cases`, `make cases-check` | regenerate tests/cases from the models, or compare |
