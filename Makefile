@@ -315,6 +315,29 @@ ir-maps-selftest: ir-maps-source dle_source-final noumea_dle-final
 	grep -q "FAIL density/VDD,TopMetal1" $(IR_MAPS_DIR)/selftest_limit.log
 	@echo "ir-maps-selftest: the maps failed on a source off the pads, an unfed partition and a tight limit, as they must"
 
+# Antennas at the partitions' edges, with the kit's antenna deck made strict
+# The kit's deck passes a gate whose driver only a higher metal joins, and sign-off does not
+# see the partitions' inputs through their abstract, so the deck is rerun on the top's GDS with
+# every diode counted only where it sits on the net. Its copy is written at run time.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict
+antenna-strict: noumea_dle-final
+	mkdir -p build/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > build/antenna/strict.drc
+	klayout -b -r build/antenna/strict.drc -rd input=$(NOUMEA_DLE_RESULTS)/6_final.gds -rd topcell=noumea_dle \
+	  -rd report=build/antenna/noumea_dle.lyrdb > build/antenna/noumea_dle.log 2>&1
+	$(PYTHON) scripts/antenna_count.py build/antenna/noumea_dle.lyrdb
+
+# Show that the count fails on a report whose worst gate is raised above the tolerated ratio
+.PHONY: antenna-strict-selftest
+antenna-strict-selftest:
+	sed '0,/\[#sum_m1_m3\] float: [0-9.]*/s//[#sum_m1_m3] float: 300.0/' build/antenna/noumea_dle.lyrdb \
+	  > build/antenna/selftest.lyrdb
+	! $(PYTHON) scripts/antenna_count.py build/antenna/selftest.lyrdb > build/antenna/selftest.log
+	grep -q "antenna_strict: FAIL" build/antenna/selftest.log
+	@echo "antenna-strict-selftest: the count failed on a gate at ratio 300, as it must"
+
 # Hand-off views of both levels: GDS, abstract LEF, Liberty, netlist, SPEF and constraints
 # The partition's Liberty is its views target's. Parasitics and constraints are the sign-off
 # runs' own, and each level's Liberty is written from them, one corner to a session.
