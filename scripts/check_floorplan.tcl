@@ -70,8 +70,12 @@ set block [ord::get_db_block]
 if {$stage eq "floorplan"} {
 
 # Check routing layers of the flow
+# The level may route signals up to its top layer, and never on the chip's TopMetal2
 set max_layer [config_value MAX_ROUTING_LAYER]
-verdict [expr {$max_layer eq $top_layer}] routing_layers "MAX_ROUTING_LAYER $max_layer, target $top_layer"
+set tech [[ord::get_db] getTech]
+set max_level [expr {[$tech findLayer $max_layer] eq "NULL" ? 99 : [[$tech findLayer $max_layer] getRoutingLevel]}]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+verdict [expr {$max_level <= $top_level}] routing_layers "MAX_ROUTING_LAYER $max_layer, at most $top_layer"
 
 # Measure utilization at the start
 set core [$block getCoreArea]
