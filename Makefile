@@ -467,13 +467,51 @@ timing-excerpts:
 	  --flat $(FLAT_TIMING) --flat-level noumea_dle=$(HANDOFF_TOP_ODB) \
 	  --corners slow=$(HANDOFF_RUN_slow) fast=$(HANDOFF_RUN_fast) --modes $(HANDOFF_MODES)
 
+# Timing ECO on the routed top
+# Sign-off's extraction of the routed top (variant base) feeds the repair, and its extraction
+# of the result (variant eco) the check after it. The stage fails on a routing violation, and
+# on a worst slack or an endpoint, of either mode at any corner, that is worse than before.
+NOUMEA_DLE_ECO = $(NOUMEA_DLE_BUILD)/results/ihp-sg13g2/noumea_dle/eco
+NOUMEA_DLE_ECO_SIGNOFF = $(CURDIR)/build/signoff/noumea_dle.eco
+noumea_dle_eco_run = $(NOUMEA_DLE_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/noumea_dle/$(1).tcl \
+  RUN_LOG_NAME_STEM=$(2) run
+
+# Time both modes of a database, the three corners of a mode in sessions of their own
+noumea_dle_eco_check = status=0; \
+  for mode in func shift; do \
+    pids=; \
+    for corner in slow typ fast; do \
+      ECO_CHECK_DB=$(1)/6_final.odb ECO_CHECK_PARASITICS=$(NOUMEA_DLE_ECO_SIGNOFF)/$(2)/parasitics \
+        ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner $(3) \
+        ECO_CHECK_FIGURES=$(NOUMEA_DLE_ECO_SIGNOFF)/$(2)_$${mode}_$$corner.txt \
+        $(call noumea_dle_eco_run,eco_check,6_eco_check_$(2)_$${mode}_$$corner) NUM_CORES=1 > /dev/null 2>&1 & \
+      pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || status=1; done; \
+  done; \
+  grep -h "noumea_dle eco check" $(NOUMEA_DLE_BUILD)/logs/ihp-sg13g2/noumea_dle/eco/6_eco_check_$(2)_*.log; \
+  exit $$status
+
+.PHONY: noumea_dle-eco
+noumea_dle-eco: noumea_dle-final
+	rm -rf $(NOUMEA_DLE_ECO) $(NOUMEA_DLE_ECO_SIGNOFF) $(NOUMEA_DLE_BUILD)/logs/ihp-sg13g2/noumea_dle/eco
+	$(SIGNOFF) run signoff/noumea_dle.toml -D variant=base -j $(THREADS) --only parasitics \
+	  --out $(NOUMEA_DLE_ECO_SIGNOFF)/before
+	@$(call noumea_dle_eco_check,$(NOUMEA_DLE_RESULTS),before,)
+	ECO_SOURCE=$(NOUMEA_DLE_RESULTS) ECO_PARASITICS=$(NOUMEA_DLE_ECO_SIGNOFF)/before/parasitics \
+	  $(call noumea_dle_eco_run,eco,6_0_eco)
+	if [ -f $(NOUMEA_DLE_ECO)/6_1_fill.odb ]; then $(NOUMEA_DLE_ORFS) FLOW_VARIANT=eco do-6_report do-gds; fi
+	$(SIGNOFF) run signoff/noumea_dle.toml -D variant=eco -j $(THREADS) --only parasitics \
+	  --out $(NOUMEA_DLE_ECO_SIGNOFF)/after
+	@$(call noumea_dle_eco_check,$(NOUMEA_DLE_ECO),after,ECO_CHECK_BEFORE=$(NOUMEA_DLE_ECO_SIGNOFF)/before_$${mode}_$$corner.txt)
+
 # Rebuild every level to GDS, then run the sign-off and the own checks.
 # The partition comes first, since the top reads its views, GDS and sign-off verdict.
 .PHONY: signoff-source signoff-top
 signoff-source: dle_source-final-views dle_source-picture
 	-$(SIGNOFF) run signoff/dle_source.toml -j $(THREADS) --record --out build/signoff/dle_source
 
-signoff-top: signoff-source noumea_dle-final noumea_dle-final-picture
+signoff-top: signoff-source noumea_dle-eco noumea_dle-final-picture
 	-$(SIGNOFF) run signoff/noumea_dle.toml -j $(THREADS) --record --out build/signoff/noumea_dle
 
 signoff: signoff-top

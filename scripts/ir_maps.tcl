@@ -585,8 +585,17 @@ foreach name $nets {
     lassign [split $entry ,] name layer part
     set unit [expr {[[$tech findLayer $layer] getType] eq "CUT" ? "mA a cut" : "mA/um"}]
     set check density/$name,$layer[expr {$level eq "flat" ? ",$part" : ""}]
-    verdict [expr {$use <= 1.0}] $check [format "%.3f %s against %.0f%% of %.2f, %.0f%% of the allowance, at %s" \
+    set figure [format "%.3f %s against %.0f%% of %.2f, %.0f%% of the allowance, at %s" \
       $density $unit [expr {$density_fraction * 100}] [dict get $dc_limit $layer] [expr {$use * 100}] $at]
+
+    # Judge density flat only at the top
+    # With the partitions as blocks, the solver takes each one's current in at a few nodes of its
+    # pins, which overloads those pins' Metal5 and TopVia1, so the top's own run only reports it.
+    if {$level eq "top"} {
+      puts "ir_maps: note $check ($figure, judged by the flat run)"
+    } else {
+      verdict [expr {$use <= 1.0}] $check $figure
+    }
   }
   progress "$name current density judged"
 }

@@ -5,11 +5,15 @@ design = "design.json"
 # The top holds four partitions' layouts, so its tools get three times the usual time
 patience = 3
 
+# Flow variant that sign-off reads: the timing ECO's result, or the routed top before it
+[vars]
+variant = "eco"
+
 # Flow results
 [files]
 synth = "build/noumea_dle/results/ihp-sg13g2/noumea_dle/base/1_2_yosys.v"
-odb = "build/noumea_dle/results/ihp-sg13g2/noumea_dle/base/6_final.odb"
-gds = "build/noumea_dle/results/ihp-sg13g2/noumea_dle/base/6_final.gds"
+odb = "build/noumea_dle/results/ihp-sg13g2/noumea_dle/$variant/6_final.odb"
+gds = "build/noumea_dle/results/ihp-sg13g2/noumea_dle/$variant/6_final.gds"
 
 # Kit SRAMs: the screen memories here, the ring buffer banks in the partitions
 [[macro]]

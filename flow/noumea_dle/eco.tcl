@@ -1,0 +1,270 @@
+# Timing ECO on the routed top
+
+set eco_start [clock seconds]
+proc progress {text} {
+  puts [format "noumea_dle eco: %s (%d s)" $text [expr {[clock seconds] - $::eco_start}]]
+}
+
+# Read the libraries of every corner
+# The typical corner is timed too, since sign-off judges hold there as well.
+set corners {slow typ fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+
+# Read the routed top and sign-off's parasitics of each corner, named after its cell library
+read_db $::env(ECO_SOURCE)/6_final.odb
+foreach corner $corners {
+  set library [file tail [lindex $::env([string toupper $corner]_LIB_FILES) 0]]
+  if {![regexp {^sg13g2_stdcell_(.+)\.lib$} $library -> corner_name]} {
+    error "noumea_dle eco: no corner name in $library"
+  }
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$corner_name.spef
+}
+
+# Read the constraints as the flow reads them after the tree
+# They come after the parasitics, as in sign-off, since the port budgets count from the
+# clock arrival found as the file is read.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+progress "routed top, sign-off parasitics and constraints read"
+
+# Report setup and hold of every corner
+proc corner_slacks {label} {
+  set slacks {}
+  foreach corner $::corners {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    dict set slacks $corner [list $setup $hold]
+    puts [format "noumea_dle eco: %-6s %-4s setup %7.3f ns, tns %7.3f ns   hold %7.3f ns, tns %7.3f ns" \
+      $label $corner $setup [sta::total_negative_slack -corner $corner -max] \
+      $hold [sta::total_negative_slack -corner $corner -min]]
+  }
+  puts [format "noumea_dle eco: %-6s %d setup and %d hold endpoints miss" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  return $slacks
+}
+set before [corner_slacks before]
+
+# Start the record of the ECO
+set record [open $::env(REPORTS_DIR)/6_eco.rpt w]
+puts $record "Timing ECO on [file normalize $::env(ECO_SOURCE)/6_final.odb]"
+puts $record "Parasitics from [file normalize $::env(ECO_PARASITICS)]"
+
+# Hand on the routed top unchanged when it meets
+set misses 0
+dict for {corner slacks} $before {
+  lassign $slacks setup hold
+  if {$setup < 0 || $hold < 0} {
+    incr misses
+  }
+}
+if {$misses == 0} {
+  foreach view [glob $::env(ECO_SOURCE)/6_final.*] {
+    file copy -force $view $::env(RESULTS_DIR)
+  }
+  puts $record "No change: setup and hold meet at every corner."
+  dict for {corner slacks} $before {
+    puts $record [format "%-4s setup %.3f ns, hold %.3f ns" $corner {*}$slacks]
+  }
+  close $record
+  progress "no change, the routed top meets at every corner"
+  exit
+}
+
+# Keep the cells' masters and the nets' pins
+# Fill goes first, so that the new cells find room and fill is not counted.
+remove_fillers
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+foreach inst [$block getInsts] {
+  set old_master([$inst getName]) [[$inst getMaster] getName]
+}
+foreach net [$block getNets] {
+  set old_pins([$net getName]) [net_pins $net]
+}
+
+# Start incremental routing, with the flow's layers and derates
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+progress "incremental routing started"
+
+# Load the routed nets' guides
+# Repair builds its buffer trees from them, and without them it stops with RSZ-0074.
+if {![grt::have_routes]} {
+  error "noumea_dle eco: the routed top holds no global routes"
+}
+
+# Repair setup, then hold
+# Setup repair swaps no pins. A rerouted net is timed from its global route, which read about
+# half the extracted capacitance on the long nets here, and a swap then gained a third of
+# what repair expected.
+set footprint [expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap {*}$footprint -verbose
+progress "setup repaired"
+repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 {*}$footprint -verbose
+progress "hold repaired"
+
+# Delay the endpoints that hold repair left (RSZ-0064)
+# The delay cell takes about 0.7 ns at the slow corner, so it goes in front of a pin only
+# while the pin keeps a nanosecond of setup slack.
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  # Take the pins first, since each insertion ends the paths found
+  set pins [lmap end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 \
+    -endpoint_path_count 1] {[$end path] pin}]
+  if {![llength $pins]} {
+    break
+  }
+  set inserted 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port] || [get_property $pin slack_max] < 1.0} {
+      puts "noumea_dle eco: no delay cell at $name"
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
+      -buffer_name eco_delay_$delay_cells -net_name eco_delay_net_$delay_cells
+    puts "noumea_dle eco: delay cell eco_delay_$delay_cells in front of $name"
+    incr delay_cells
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+
+# Find the new and resized cells, and the nets whose pins changed
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists old_master($name)]} {
+    incr added
+  } elseif {$old_master($name) ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    continue
+  }
+  set is_changed($name) 1
+  lappend changed $inst
+}
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+progress "$added cells added ($delay_cells delay cells), $resized resized, [dict size $touched] nets touched"
+
+# Legalise only the new and resized cells
+set held {}
+foreach inst [$block getInsts] {
+  if {![info exists is_changed([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+progress "new and resized cells legalised"
+
+# Route the touched nets again
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+progress "touched nets routed globally"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+progress "detailed routing done"
+
+# Repair antennas on the new wires
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+set antennas [check_antennas]
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0 || $antennas > 0} {
+  error "noumea_dle eco: routing left $violations violations and $antennas antenna violations"
+}
+if {![design_is_routed]} {
+  error "noumea_dle eco: unrouted nets after the ECO"
+}
+
+# Put back fill and connect the new cells' supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report the result, with estimated parasitics on the rerouted nets
+set after [corner_slacks after]
+
+# Count the cells added, antenna diodes included
+set cell_count 0
+set added_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![info exists old_master([$inst getName])] && ![$master isFiller]} {
+    dict incr added_masters [$master getName]
+    incr cell_count
+  }
+}
+
+# Write the result as the fill stage of the ECO variant
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+puts $record "$cell_count cells added, $resized resized, [dict size $touched] nets routed again"
+dict for {master count} $added_masters {
+  puts $record [format "  %4d %s" $count $master]
+}
+puts $record "Routing and antennas: no violations"
+puts $record "Worst slack before the ECO, and after it with estimated parasitics on the rerouted nets:"
+foreach corner $corners {
+  puts $record [format "%-4s setup %7.3f -> %7.3f ns, hold %7.3f -> %7.3f ns" $corner \
+    [lindex [dict get $before $corner] 0] [lindex [dict get $after $corner] 0] \
+    [lindex [dict get $before $corner] 1] [lindex [dict get $after $corner] 1]]
+}
+close $record
+progress "$cell_count cells added, result written to $::env(RESULTS_DIR)/6_1_fill.odb"
