@@ -98,6 +98,8 @@ early-top: noumea_dle-synth
 
 # Floorplan and scan targets of the placed top
 NOUMEA_DLE_RESULTS ?= build/noumea_dle/results/ihp-sg13g2/noumea_dle/base
+# The timing ECO writes the signed-off top as the eco variant of the flow
+NOUMEA_DLE_SIGNED ?= build/noumea_dle/results/ihp-sg13g2/noumea_dle/eco
 
 check-floorplan-top: noumea_dle-place
 	CHECK_LEVEL=noumea_dle CHECK_CONFIG=flow/noumea_dle/config.mk CHECK_STAGE=floorplan \
@@ -107,7 +109,7 @@ check-floorplan-top: noumea_dle-place
 
 # Gate netlist simulations, on the final netlists unless other stages are named
 SIM_SOURCE_NETLIST ?= $(DLE_SOURCE_RESULTS)/6_final.v
-SIM_TOP_NETLIST ?= $(NOUMEA_DLE_RESULTS)/6_final.v
+SIM_TOP_NETLIST ?= $(NOUMEA_DLE_SIGNED)/6_final.v
 SCAN_TOOL ?= verilator
 NETLIST_SIM = PDK_ROOT=$(PDK_ROOT) scripts/netlist_sim.sh
 SCAN_SELFTEST = build/scan_sim/selftest
@@ -216,7 +218,7 @@ $(FLAT_TIMING)/dle_source.v $(FLAT_TIMING)/dle_source.spef &: $(DLE_SOURCE_RESUL
 	TIMING_NETLIST_DB=$< TIMING_NETLIST=$(FLAT_TIMING)/dle_source.v TIMING_SPEF=$(FLAT_TIMING)/dle_source.spef \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/timing_netlist.tcl
 
-$(FLAT_TIMING)/noumea_dle.v $(FLAT_TIMING)/noumea_dle.spef &: $(NOUMEA_DLE_RESULTS)/6_final.odb scripts/timing_netlist.tcl
+$(FLAT_TIMING)/noumea_dle.v $(FLAT_TIMING)/noumea_dle.spef &: $(NOUMEA_DLE_SIGNED)/6_final.odb scripts/timing_netlist.tcl
 	mkdir -p $(FLAT_TIMING)
 	TIMING_NETLIST_DB=$< TIMING_NETLIST=$(FLAT_TIMING)/noumea_dle.v TIMING_SPEF=$(FLAT_TIMING)/noumea_dle.spef \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/timing_netlist.tcl
@@ -252,7 +254,7 @@ DLE_SOURCE_IR_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p
 NOUMEA_DLE_IR_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 	$(CURDIR)/build/dle_source/abstract_final/dle_source_typ.lib
-IR_TOP_DB ?= $(NOUMEA_DLE_RESULTS)/6_final.odb
+IR_TOP_DB ?= $(NOUMEA_DLE_SIGNED)/6_final.odb
 IR_TOP_POWER ?= build/signoff/noumea_dle/power/instances.tsv
 IR_SOURCE_DB ?= $(DLE_SOURCE_RESULTS)/6_final.odb
 IR_SOURCE_POWER ?= build/signoff/dle_source/power/instances.tsv
@@ -321,12 +323,12 @@ ir-maps-selftest: ir-maps-source dle_source-final noumea_dle-final
 # every diode counted only where it sits on the net. Its copy is written at run time.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: antenna-strict
-antenna-strict: noumea_dle-final
+antenna-strict: noumea_dle-eco
 	mkdir -p build/antenna
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > build/antenna/strict.drc
-	klayout -b -r build/antenna/strict.drc -rd input=$(NOUMEA_DLE_RESULTS)/6_final.gds -rd topcell=noumea_dle \
-	  -rd report=build/antenna/noumea_dle.lyrdb > build/antenna/noumea_dle.log 2>&1
+	klayout -b -r build/antenna/strict.drc -rd input=$(NOUMEA_DLE_SIGNED)/6_final.gds -rd topcell=noumea_dle \
+	  -rd report=$(CURDIR)/build/antenna/noumea_dle.lyrdb > build/antenna/noumea_dle.log 2>&1
 	$(PYTHON) scripts/antenna_count.py build/antenna/noumea_dle.lyrdb
 
 # Show that the count fails on a report whose worst gate is raised above the tolerated ratio
@@ -346,7 +348,7 @@ HANDOFF_SOURCE_VIEWS ?= $(DLE_SOURCE_BUILD)/abstract_final
 HANDOFF_SOURCE_SIGNOFF ?= build/signoff/dle_source
 HANDOFF_TOP_SIGNOFF ?= build/signoff/noumea_dle
 HANDOFF_SOURCE_ODB = $(DLE_SOURCE_RESULTS)/6_final.odb
-HANDOFF_TOP_ODB = $(NOUMEA_DLE_RESULTS)/6_final.odb
+HANDOFF_TOP_ODB = $(NOUMEA_DLE_SIGNED)/6_final.odb
 HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
@@ -395,7 +397,7 @@ handoff-views: dle_source-final-views noumea_dle-final
 	mkdir -p $(HANDOFF)/noumea_dle $(HANDOFF)/dle_source
 
 	# Layouts, the top's with the four partitions merged
-	$(HANDOFF_STEP) noumea_dle/noumea_dle.gds -- cp $(NOUMEA_DLE_RESULTS)/6_final.gds $(HANDOFF)/noumea_dle/noumea_dle.gds
+	$(HANDOFF_STEP) noumea_dle/noumea_dle.gds -- cp $(NOUMEA_DLE_SIGNED)/6_final.gds $(HANDOFF)/noumea_dle/noumea_dle.gds
 	$(HANDOFF_STEP) dle_source/dle_source.gds -- cp $(DLE_SOURCE_RESULTS)/6_final.gds $(HANDOFF)/dle_source/dle_source.gds
 
 	# Abstracts with antenna figures
@@ -504,6 +506,15 @@ noumea_dle-eco: noumea_dle-final
 	$(SIGNOFF) run signoff/noumea_dle.toml -D variant=eco -j $(THREADS) --only parasitics \
 	  --out $(NOUMEA_DLE_ECO_SIGNOFF)/after
 	@$(call noumea_dle_eco_check,$(NOUMEA_DLE_ECO),after,ECO_CHECK_BEFORE=$(NOUMEA_DLE_ECO_SIGNOFF)/before_$${mode}_$$corner.txt)
+
+# Small copies of the layout pictures and flat maps, for runs/
+.PHONY: runs-pictures
+runs-pictures:
+	convert build/noumea_dle/noumea_dle_routed.png -resize 1200x -colors 128 runs/noumea_dle_routed.png
+	convert build/dle_source/dle_source_routed.png -resize 800x -colors 128 runs/dle_source_routed.png
+	for map in VDD_drop VSS_drop VDD_density VSS_density; do \
+	  convert build/ir_maps/flat/$$map.png -resize 1200x -colors 64 runs/noumea_dle_flat_$$map.png || exit 1; \
+	done
 
 # Rebuild every level to GDS, then run the sign-off and the own checks.
 # The partition comes first, since the top reads its views, GDS and sign-off verdict.
