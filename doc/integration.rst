@@ -249,30 +249,30 @@ to the west and VSS to the east, 10 um apart. The ten pads are the block's
 only supply pins (``VDD_N10`` to ``VSS_S70``) and the analysis of the block
 holds each of them at the nominal supply.
 
-The table gives each pad and the current that it carried in the static IR
-analysis of the top's sign-off of noumea_dle-route-1, at the sustained
-workload (457 mW) and scaled to 1.25 times that power. ``make
-handoff-pad-currents`` prints it from a sign-off's analysis. The currents rest
-on the typical-corner power of the SRAMs and are estimates.
+Each pad is 60 um wide and 86 um tall, drawn as three TopMetal1 strips of
+26 um with 4 um splits, since TopMetal1 wider than 30 um needs a slit. The
+north VDD pads lie on the VDD bar along the north edge and the north VSS pads
+on the VSS bar inside it, so the VSS pads sit 94 um further south. The table
+gives each pad's rectangle. The current that each pad carries is printed by
+``make handoff-pad-currents`` from a sign-off's static IR analysis, and the
+figures in the README's release note come from that command.
 
-======= ==================== ==================== ===== ===========
-pad     x (um)               y (um)               mA    mA at 1.25x
-======= ==================== ==================== ===== ===========
-VDD_N10 423.06 to 483.06     2,380.32 to 2,440.32 45.0  56.2
-VSS_N10 493.06 to 553.06     2,380.32 to 2,440.32 89.1  111.4
-VDD_N50 2,375.32 to 2,435.32 2,380.32 to 2,440.32 64.9  81.1
-VSS_N50 2,445.32 to 2,505.32 2,380.32 to 2,440.32 72.7  90.9
-VDD_N90 4,327.58 to 4,387.58 2,380.32 to 2,440.32 87.3  109.1
-VSS_N90 4,397.58 to 4,457.58 2,380.32 to 2,440.32 47.4  59.2
-VDD_S30 1,399.19 to 1,459.19 0.00 to 60.00        94.7  118.3
-VSS_S30 1,469.19 to 1,529.19 0.00 to 60.00        85.9  107.4
-VDD_S70 3,351.45 to 3,411.45 0.00 to 60.00        88.9  111.1
-VSS_S70 3,421.45 to 3,481.45 0.00 to 60.00        85.6  107.0
-======= ==================== ==================== ===== ===========
+======= ==================== ====================
+pad     x (um)               y (um)
+======= ==================== ====================
+VDD_N10 423.06 to 483.06     2,354.32 to 2,440.32
+VSS_N10 493.06 to 553.06     2,260.32 to 2,346.32
+VDD_N50 2,375.32 to 2,435.32 2,354.32 to 2,440.32
+VSS_N50 2,445.32 to 2,505.32 2,260.32 to 2,346.32
+VDD_N90 4,327.58 to 4,387.58 2,354.32 to 2,440.32
+VSS_N90 4,397.58 to 4,457.58 2,260.32 to 2,346.32
+VDD_S30 1,399.19 to 1,459.19 0.00 to 86.00
+VSS_S30 1,469.19 to 1,529.19 0.00 to 86.00
+VDD_S70 3,351.45 to 3,411.45 0.00 to 86.00
+VSS_S70 3,421.45 to 3,481.45 0.00 to 86.00
+======= ==================== ====================
 
-The x positions of the pads are fixed by the tap positions. The top's power
-grid is being reworked so that bars of both nets run the full width of the
-north edge, and the pads' y extent and height may change with it. Take the pad
+The x positions of the pads are fixed by the tap positions. Take the pad
 rectangles from the abstract of the release that you integrate.
 
 What the chip provides
@@ -289,7 +289,7 @@ it. Both nets must reach every pad. A pad left open moves its current onto
 the other pads of its net and voids the block's IR analysis.
 
 The block's static drop is shared out as 1.25% for the top's grid and 0.35% in
-a partition at 1.25 times the workload. The drop in your TopMetal2 and
+a partition at the sustained workload, 2.0% together at 1.25 times. The drop in your TopMetal2 and
 TopVia2 up to the pads is not part of these figures and counts against the
 chip's own budget.
 

@@ -165,6 +165,36 @@ and all three corners.
      - 0 (router)
      - not read
      - not read
+   * - noumea_dle-grid
+     - 8206e95
+     - grid rebuilt on a copy of route-2, flat maps only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 37,038 (route-2)
+     - not read
+   * - noumea_dle-route-3
+     - dbf0a21
+     - routed, GDS, sign-off timing, electrical, structure, crossings, clocks
+     - -1.059
+     - -93.38
+     - -0.053 (shift, fast)
+     - 0
+     - 0 (router)
+     - 37,196
+     - 625,510
+   * - noumea_dle-route-3, ECO
+     - 2cdd603
+     - ECO on the routed top, whole sign-off
+     - +0.015
+     - 0.00
+     - -0.053 (shift, fast)
+     - 0
+     - SIGNOFF_DRC
+     - 37,206
+     - not read
 
 The records below give the cause and the fix behind each change.
 
@@ -176,3 +206,6 @@ The records below give the cause and the fix behind each change.
   runs.
 - noumea_dle-route.rst: the top's routing derates, its clock tree against the
   partitions' flops, and its first whole sign-off.
+- noumea_dle-grid.rst: the grid rebuild that chose the revised power grid.
+- noumea_dle-route-3.rst: the top on the revised grid, its timing ECO and its
+  whole sign-off.
