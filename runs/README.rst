@@ -192,8 +192,8 @@ and all three corners.
      - 0.00
      - -0.053 (shift, fast)
      - 0
-     - SIGNOFF_DRC
-     - 37,206
+     - 0 (sign-off)
+     - 37,199
      - not read
 
 The records below give the cause and the fix behind each change.
