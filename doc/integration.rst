@@ -228,11 +228,11 @@ slow is over the 0.7 ns target, and the block is not signed off on it yet.
 .. |pclk_slow_skew| replace:: 0.008 ns
 .. |pclk_fast_arrival| replace:: 0.255 ns
 .. |pclk_fast_skew| replace:: 0.006 ns
-.. |flat_run| replace:: noumea_dle-route-1
-.. |flat_slow_insertion| replace:: 3.367 ns
-.. |flat_fast_insertion| replace:: 1.589 ns
-.. |flat_slow_skew| replace:: 0.784 ns
-.. |flat_fast_skew| replace:: 0.392 ns
+.. |flat_run| replace:: noumea_dle-route-3 with its ECO
+.. |flat_slow_insertion| replace:: 3.693 ns
+.. |flat_fast_insertion| replace:: 1.697 ns
+.. |flat_slow_skew| replace:: 1.063 ns
+.. |flat_fast_skew| replace:: 0.411 ns
 
 ``pclk`` is asynchronous to ``clk`` and is not held to the insertion target.
 Every path between the two clocks is bounded to 8.5 ns in the block's
@@ -282,10 +282,14 @@ The block draws nothing on TopMetal2 and its abstract has no TopMetal2 pin or
 obstruction, so you can route TopMetal2 anywhere over it. TopMetal1 is
 obstructed everywhere except on the ten pads, and you must land TopVia2 on
 the pads alone. Each pad must take its current at 1.25 times the workload
-within 70% of the technology's DC limits, which is up to 118 mA on the
-busiest pad. At 10 mA a TopVia2 cut and 16 mA/um of TopMetal2 this needs at
-least 17 TopVia2 cuts on each pad and at least 10.6 um of TopMetal2 width into
-it. Both nets must reach every pad. A pad left open moves its current onto
+within 70% of the technology's DC limits. Size every pad for 118 mA, the
+busiest pad of the first grid's analysis (noumea_dle-route-1). At 10 mA a
+TopVia2 cut and 16 mA/um of TopMetal2 this needs at least 17 TopVia2 cuts on
+each pad and at least 10.6 um of TopMetal2 width into it. The sign-off analysis
+of noumea_dle-route-3 puts at most 66 mA on a pad at 1.25 times, but its pad
+currents add to 299 mA a net at 1.25 times, short of the 478 mA that the
+measured 458.8 mW implies, which is not yet explained, so that figure is not
+used here. Both nets must reach every pad. A pad left open moves its current onto
 the other pads of its net and voids the block's IR analysis.
 
 The block's static drop is shared out as 1.25% for the top's grid and 0.35% in
@@ -323,12 +327,13 @@ inputs                               gate area (um2)  diode
 
 .. |antenna_run| replace:: noumea_dle-route-2
 
-Inside the block the partition pins connect only to the top's own wires. The
-partition's abstract from its views target has carried no antenna figures, so
-the top's sign-off could not check the antennas at the partition inputs. The
-hand-off abstract of ``dle_source`` adds them from the partition's database,
-where 25 of its 443 inputs have a diode, and the partition inputs are being
-given diodes and antenna figures in the partition's own views.
+Inside the block the partition pins connect only to the top's own wires. Each
+of the partition's 443 inputs has an ``sg13g2_antennanp`` diode at its pin,
+and the partition's abstract carries the antenna areas of every signal pin, so
+the top's antenna check sees what lies behind each pin. A stricter run of the
+kit's antenna deck on the top's GDS (``make antenna-strict``) still marks ten
+gates above a ratio of 220 at the inputs of the north pins, in the band's top
+row, which the block's open items list.
 
 Modes and scan
 ==============
