@@ -49,7 +49,7 @@ Release 1.0 is tagged `v1.0` on the commit that records it, with the design not 
 - dle_source: `signoff run --release` gives SIGNOFF PASS (30 passed).
 - noumea_dle: `signoff run --release` was not run. It cannot pass while `noumea_dle:slack` stays in signoff/pending, since the release bars allow nothing open.
 - Own scripts on the final databases: scan shift and four-state pass at both levels; the flat IR and current-density maps pass; the floorplan check passes at both levels; flat timing misses shift-mode hold and the skew target; the strict antenna count marks ten gates above ratio 220.
-- `make handoff` builds and reads back every view of both levels from the final databases (build/handoff, with its manifest).
+- `make handoff` builds and reads back every view of both levels from the final databases (23 checks pass, build/handoff with its manifest).
 - Not run for this release: `make signoff` end to end from an empty build/ (each stage was run in turn in one build/), and a second whole sign-off of the top with the renewed pending rows.
 
 ## Closed
@@ -68,6 +68,7 @@ Each miss of a sign-off check stands in signoff/pending with its figure, and eac
 - Flat skew 1.063 ns at slow against 0.7 ns: the tree builder put the screen SRAMs' clocks at 3.69 ns (late), and the earliest partition flop is at 2.63 ns (early). Taking the SRAMs' clocks from an earlier point of the trunk needs a new tree. Flat timing also misses shift-mode hold at scan inputs (-0.168 ns slow, -0.075 ns fast) and counts 21 chain-head scan inputs as unconstrained in the func mode (pending `flat-timing`).
 - Strict antenna count on the top's GDS: ten gates above ratio 220 (worst 728.9) at the north pins' inputs in the band's top row, whose Metal4 wires cross the rows removed under the north bars; they need diodes (pending `antenna-strict`).
 - The top's whole sign-off verdict was taken with stale pending rows (above); a whole rerun with the renewed rows, and `signoff run --release` at the top, are not run.
+- The top's sign-off drop analysis puts 299 mA a net through the pads at 1.25 times, short of the 478 mA that its 458.81 mW implies; the cause is not found, so the integration notes size the pads from the first grid's 118 mA. The flat maps, which read the instance power directly, are not affected.
 - The setup margin after the ECO is 15 ps at slow; the epoch control's shadow-write gating net, which the ECO buffered, crosses the band and would be better registered beside each bank.
 
 ## Building
