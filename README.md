@@ -48,7 +48,7 @@ Release 1.0 is tagged `v1.0` on the commit that records it, with the design not 
 
 - dle_source: `signoff run --release` gives SIGNOFF PASS (30 passed).
 - noumea_dle: `signoff run --release` was not run. It cannot pass while `noumea_dle:slack` stays in signoff/pending, since the release bars allow nothing open.
-- Own scripts on the final databases: scan shift and four-state pass at both levels; the flat IR and current-density maps pass; the floorplan check passes at both levels; flat timing misses shift-mode hold and the skew target; the strict antenna count marks ten gates above ratio 220.
+- Own scripts: scan shift and four-state pass at both levels (the top's on noumea_dle-route-3 before its ECO added ten cells; not rerun on the ECO's netlist); the flat IR and current-density maps pass; the floorplan check passes at both levels; flat timing misses shift-mode hold and the skew target; the strict antenna count marks ten gates above ratio 220.
 - `make handoff` builds and reads back every view of both levels from the final databases (23 checks pass, build/handoff with its manifest).
 - Not run for this release: `make signoff` end to end from an empty build/ (each stage was run in turn in one build/), and a second whole sign-off of the top with the renewed pending rows.
 
