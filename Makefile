@@ -243,7 +243,12 @@ flat-timing-selftest: $(FLAT_TIMING)/dle_source.v $(FLAT_TIMING)/dle_source.spef
 	  FLAT_SDC=constraints/dle_source_func.sdc FLAT_ARRIVALS=$(FLAT_TIMING)/selftest_clk.txt \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_TIMING)/selftest_skew.log 2>&1
 	grep "FAIL skew/" $(FLAT_TIMING)/selftest_skew.log
-	@echo "flat-timing-selftest: the script failed on both bad inputs, as it must"
+	grep -v "set_output_delay" constraints/dle_source_func.sdc > $(FLAT_TIMING)/selftest_func.sdc
+	! $(FLAT_SOURCE) $(FLAT_LIMITS) FLAT_CORNER=slow FLAT_LIBS="$(FLAT_SLOW_LIBS)" \
+	  FLAT_SDC=$(FLAT_TIMING)/selftest_func.sdc FLAT_ARRIVALS=$(FLAT_TIMING)/selftest_clk.txt \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_TIMING)/selftest_constrained.log 2>&1
+	grep "FAIL constrained" $(FLAT_TIMING)/selftest_constrained.log
+	@echo "flat-timing-selftest: the script failed on all three bad inputs, as it must"
 
 # Static IR drop and current density maps at 1.25 times the sustained power
 # Each instance takes the power that the level's sign-off run measured on the workload.
@@ -471,7 +476,9 @@ timing-excerpts:
 
 # Timing ECO on the routed top
 # Sign-off's extraction of the routed top (variant base) feeds the repair, and its extraction
-# of the result (variant eco) the check after it. The stage fails on a routing violation, and
+# of the result (variant eco) the check after it. The repair session times the func mode; the
+# shift mode's hold misses found before it reach it as lists of pins. It also puts a diode
+# beside each top gate that a partition drives. The stage fails on a routing violation, and
 # on a worst slack or an endpoint, of either mode at any corner, that is worse than before.
 NOUMEA_DLE_ECO = $(NOUMEA_DLE_BUILD)/results/ihp-sg13g2/noumea_dle/eco
 NOUMEA_DLE_ECO_SIGNOFF = $(CURDIR)/build/signoff/noumea_dle.eco
@@ -501,6 +508,7 @@ noumea_dle-eco: noumea_dle-final
 	  --out $(NOUMEA_DLE_ECO_SIGNOFF)/before
 	@$(call noumea_dle_eco_check,$(NOUMEA_DLE_RESULTS),before,)
 	ECO_SOURCE=$(NOUMEA_DLE_RESULTS) ECO_PARASITICS=$(NOUMEA_DLE_ECO_SIGNOFF)/before/parasitics \
+	  ECO_SHIFT_MISSES="$(foreach corner,slow typ fast,$(NOUMEA_DLE_ECO_SIGNOFF)/before_shift_$(corner).txt)" \
 	  $(call noumea_dle_eco_run,eco,6_0_eco)
 	if [ -f $(NOUMEA_DLE_ECO)/6_1_fill.odb ]; then $(NOUMEA_DLE_ORFS) FLOW_VARIANT=eco do-6_report do-gds; fi
 	$(SIGNOFF) run signoff/noumea_dle.toml -D variant=eco -j $(THREADS) --only parasitics \

@@ -103,9 +103,33 @@ set limit $::env(FLAT_UNANNOTATED_MAX)
 verdict [expr {$unannotated <= $limit}] annotation "$unannotated drivers without parasitics, at most $limit"
 
 # Find unconstrained endpoints and unclocked registers
+# A scan data input whose flop's scan enable this mode holds at 0, and whose every startpoint
+# is a scan_in port, is left unconstrained on purpose: the func mode's constraints make scan_in
+# false, and the shift mode times it. Every other line from check_setup fails the check.
 set text [string trim [logged {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]]
-set lines [expr {$text eq "" ? 0 : [llength [split $text "\n"]]}]
-verdict [expr {$lines == 0}] constrained "$lines lines from check_setup"
+set lines 0
+set scan_heads 0
+foreach line [expr {$text eq "" ? {} : [split $text "\n"]}] {
+  set name [string trim $line]
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+    continue
+  }
+  set pin [expr {[regexp {/SCD$} $name] ? [get_pins -quiet $name] : ""}]
+  if {$pin ne ""} {
+    set starts [all_fanin -to $pin -startpoints_only -flat]
+    set others [lsearch -all -inline -not -glob [lmap start $starts {get_full_name $start}] {scan_in\[*\]}]
+    set enable [get_pins -quiet [regsub {/SCD$} $name /SCE]]
+    set held [expr {$enable ne "" && [sta::pin_sim_logic_value $enable] eq "0"}]
+    if {$held && [llength $starts] > 0 && [llength $others] == 0} {
+      incr scan_heads
+      puts "flat_timing: $name is reached only from scan_in, and its scan enable is 0 in this mode"
+      continue
+    }
+  }
+  incr lines
+  puts "flat_timing: not accepted: $name"
+}
+verdict [expr {$lines == 0}] constrained "$lines lines from check_setup, besides $scan_heads chain heads reached only from scan_in with scan off"
 
 # Report setup and hold
 foreach {side check} {max setup min hold} {

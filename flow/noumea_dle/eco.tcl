@@ -57,15 +57,68 @@ set record [open $::env(REPORTS_DIR)/6_eco.rpt w]
 puts $record "Timing ECO on [file normalize $::env(ECO_SOURCE)/6_final.odb]"
 puts $record "Parasitics from [file normalize $::env(ECO_PARASITICS)]"
 
-# Hand on the routed top unchanged when it meets
-set misses 0
+# Read the shift mode's hold misses, found before the ECO in sessions of their own
+# This session times the func mode only. A pin that the func mode does not time for hold (a
+# scan data input, a synchroniser's reset behind rst_n) gets a delay cell below; the func
+# mode's hold repair covers every other pin, and the check after the ECO times both modes.
+set shift_pins {}
+foreach file [expr {[info exists ::env(ECO_SHIFT_MISSES)] ? $::env(ECO_SHIFT_MISSES) : ""}] {
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "miss" && [lindex $line 1] eq "hold"} {
+      dict set shift_pins [lindex $line 2] 1
+    }
+  }
+  close $stream
+}
+set shift_pins [dict keys $shift_pins]
+puts $record "Shift-mode hold misses before the ECO: [llength $shift_pins]"
+
+# Find the top's gates that a partition drives
+# The kit's antenna deck counts the partition's driver as the wire's protection, though only a
+# higher metal joins it to the gate, so its strict copy marked the long nets from the
+# partitions' north-edge outputs to the north output buffers. Each such net gets one diode,
+# beside its first top gate.
+set block [ord::get_db_block]
+set diode_sites {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach sink [$net getITerms] {
+      set master [[$sink getInst] getMaster]
+      if {[$master getType] eq "CORE" && [$sink isInputSignal]} {
+        lappend diode_sites [list $net $sink]
+      }
+    }
+  }
+}
+puts $record "Top gates driven by a partition: [llength $diode_sites]"
+
+# Hand on the routed top unchanged when it meets and needs no diode
+set misses [llength $shift_pins]
 dict for {corner slacks} $before {
   lassign $slacks setup hold
   if {$setup < 0 || $hold < 0} {
     incr misses
   }
 }
-if {$misses == 0} {
+set diodes_needed 0
+foreach site $diode_sites {
+  lassign $site net sink
+  set has_diode 0
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      set has_diode 1
+    }
+  }
+  if {!$has_diode} {
+    incr diodes_needed
+  }
+}
+if {$misses == 0 && $diodes_needed == 0} {
   foreach view [glob $::env(ECO_SOURCE)/6_final.*] {
     file copy -force $view $::env(RESULTS_DIR)
   }
@@ -81,7 +134,6 @@ if {$misses == 0} {
 # Keep the cells' masters and the nets' pins
 # Fill goes first, so that the new cells find room and fill is not counted.
 remove_fillers
-set block [ord::get_db_block]
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -152,6 +204,57 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# Delay the shift mode's hold misses at pins that the func mode does not time for hold
+# A pin keeps the same rule as above: a nanosecond of func setup slack, or none timed.
+set shift_delays 0
+foreach name $shift_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "noumea_dle eco: shift-mode pin $name not found"
+    continue
+  }
+  set hold_slack [get_property $pin slack_min]
+  set setup_slack [get_property $pin slack_max]
+  if {$hold_slack < 1e10} {
+    puts "noumea_dle eco: $name is timed for hold in the func mode too (slack $hold_slack ns), left to its repair"
+    continue
+  }
+  if {$setup_slack < 1.0} {
+    puts "noumea_dle eco: no delay cell at $name, func setup slack $setup_slack ns"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
+    -buffer_name eco_shift_delay_$shift_delays -net_name eco_shift_delay_net_$shift_delays
+  puts "noumea_dle eco: delay cell eco_shift_delay_$shift_delays in front of $name (shift-mode hold)"
+  incr shift_delays
+}
+puts $record "Delay cells for the shift mode's hold: $shift_delays"
+
+# Put a diode on each net from a partition to top gates, beside the first of them
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+foreach site $diode_sites {
+  lassign $site net sink
+  set has_diode 0
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      set has_diode 1
+    }
+  }
+  if {$has_diode} continue
+  set box [$sink getBBox]
+  set diode [odb::dbInst_create $block $diode_master "eco_diode_$diode_count"]
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {[$box xCenter] - [$diode_master getWidth] / 2}] \
+    [expr {[$box yCenter] - [$diode_master getHeight] / 2}]
+  $diode setPlacementStatus PLACED
+  incr diode_count
+}
+puts $record "Diodes at top gates driven by a partition: $diode_count"
+progress "$shift_delays shift-mode delay cells and $diode_count diodes added"
 
 # Find the new and resized cells, and the nets whose pins changed
 set changed {}
