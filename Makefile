@@ -461,9 +461,23 @@ handoff-selftest:
 	@echo "handoff-selftest: the check failed on the missing view and on the slow arcs in the fast view, as it must"
 
 # Print the current through each landing pad in the top's sign-off IR analysis
-.PHONY: handoff-pad-currents
+# The pads of a net must carry the analysis' whole current within 1%.
+.PHONY: handoff-pad-currents handoff-pad-currents-selftest
 handoff-pad-currents:
 	$(PYTHON) scripts/handoff_pad_currents.py --lef $(HANDOFF)/noumea_dle/noumea_dle.lef --ir $(HANDOFF_TOP_SIGNOFF)/ir --scale 1.25
+
+# Show that the sum fails against a total power that the pads do not carry
+PAD_SELFTEST = build/pad_currents_selftest
+handoff-pad-currents-selftest:
+	rm -rf $(PAD_SELFTEST) && mkdir -p $(PAD_SELFTEST)
+	for net in VDD VSS; do \
+	  ln -s $(abspath $(HANDOFF_TOP_SIGNOFF))/ir/$$net.current.csv $(PAD_SELFTEST)/$$net.current.csv && \
+	  cp $(HANDOFF_TOP_SIGNOFF)/ir/$$net.tcl $(PAD_SELFTEST)/ && \
+	  sed 's/^Total power *: .*/Total power      : 9.99e-01 W/' $(HANDOFF_TOP_SIGNOFF)/ir/$$net.log > $(PAD_SELFTEST)/$$net.log || exit 1; \
+	done
+	! $(PYTHON) scripts/handoff_pad_currents.py --lef $(HANDOFF)/noumea_dle/noumea_dle.lef --ir $(PAD_SELFTEST) > $(PAD_SELFTEST)/run.log
+	grep -q "FAIL VDD, the pads carry" $(PAD_SELFTEST)/run.log
+	@echo "handoff-pad-currents-selftest: the sum failed against a total that the pads do not carry, as it must"
 
 # Short excerpts of the sign-off and flat timing reports, for the run records
 TIMING_EXCERPTS ?= runs/timing
@@ -535,7 +549,8 @@ signoff-top: signoff-source noumea_dle-eco noumea_dle-final-picture
 
 signoff: signoff-top
 	$(MAKE) check-floorplan-source check-floorplan-top scan-shift scan-shift-selftest scan-shift-top-selftest \
-	  four-state four-state-selftest flat-timing-source flat-timing flat-timing-selftest ir-maps ir-maps-selftest handoff
+	  four-state four-state-selftest flat-timing-source flat-timing flat-timing-selftest ir-maps ir-maps-selftest handoff \
+	  handoff-pad-currents handoff-pad-currents-selftest
 	@status=0; for level in dle_source noumea_dle; do \
 	  verdict=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$level/report.json); \
 	  echo "signoff: $$level $$verdict"; [ "$$verdict" = PASS ] || status=1; \

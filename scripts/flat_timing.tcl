@@ -116,7 +116,7 @@ foreach line [expr {$text eq "" ? {} : [split $text "\n"]}] {
   }
   set pin [expr {[regexp {/SCD$} $name] ? [get_pins -quiet $name] : ""}]
   if {$pin ne ""} {
-    set starts [all_fanin -to $pin -startpoints_only -flat]
+    set starts [get_fanin -to $pin -startpoints_only -flat]
     set others [lsearch -all -inline -not -glob [lmap start $starts {get_full_name $start}] {scan_in\[*\]}]
     set enable [get_pins -quiet [regsub {/SCD$} $name /SCE]]
     set held [expr {$enable ne "" && [sta::pin_sim_logic_value $enable] eq "0"}]
