@@ -328,7 +328,7 @@ ir-maps-selftest: ir-maps-source dle_source-final noumea_dle-final
 # every diode counted only where it sits on the net. Its copy is written at run time.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: antenna-strict
-antenna-strict: noumea_dle-eco
+antenna-strict: $(NOUMEA_DLE_SIGNED)/6_final.gds
 	mkdir -p build/antenna
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > build/antenna/strict.drc
@@ -539,7 +539,8 @@ runs-pictures:
 	done
 
 # Rebuild every level to GDS, then run the sign-off and the own checks.
-# The partition comes first, since the top reads its views, GDS and sign-off verdict.
+# The partition comes first, since the top reads its views, GDS and sign-off verdict. The own
+# checks run on with -k past a failure, and the target fails if any of them or a level fails.
 .PHONY: signoff-source signoff-top
 signoff-source: dle_source-final-views dle_source-picture
 	-$(SIGNOFF) run signoff/dle_source.toml -j $(THREADS) --record --out build/signoff/dle_source
@@ -548,10 +549,13 @@ signoff-top: signoff-source noumea_dle-eco noumea_dle-final-picture
 	-$(SIGNOFF) run signoff/noumea_dle.toml -j $(THREADS) --record --out build/signoff/noumea_dle
 
 signoff: signoff-top
-	$(MAKE) check-floorplan-source check-floorplan-top scan-shift scan-shift-selftest scan-shift-top-selftest \
+	@status=0; \
+	$(MAKE) -k check-floorplan-source check-floorplan-top scan-shift scan-shift-selftest scan-shift-top-selftest \
 	  four-state four-state-selftest flat-timing-source flat-timing flat-timing-selftest ir-maps ir-maps-selftest handoff \
-	  handoff-pad-currents handoff-pad-currents-selftest
-	@status=0; for level in dle_source noumea_dle; do \
+	  handoff-pad-currents handoff-pad-currents-selftest antenna-strict antenna-strict-selftest || status=1; \
+	for level in dle_source noumea_dle; do \
 	  verdict=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$level/report.json); \
 	  echo "signoff: $$level $$verdict"; [ "$$verdict" = PASS ] || status=1; \
-	done; exit $$status
+	done; \
+	[ $$status = 0 ] || echo "signoff: an own check or a level failed, see above"; \
+	exit $$status
