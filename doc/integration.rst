@@ -216,23 +216,28 @@ The figures come from the top's sign-off of |clock_run|, with a
 ``sg13g2_buf_4`` driving each clock port and the 5% derates. Across every
 ``clk`` sink of the block the flat timing of |flat_run| gives an insertion of
 at most |flat_slow_insertion| at slow and |flat_fast_insertion| at fast, with a
-spread of |flat_slow_skew| at slow and |flat_fast_skew| at fast. The spread at
-slow is over the 0.7 ns target, and the block is not signed off on it yet.
+spread of |flat_slow_skew| at slow and |flat_fast_skew| at fast, from the earliest
+early arrival to the latest late one, so with both 5% derates in it. The spread at
+slow is over the 0.7 ns target and is an open item of the block: each
+partition's own tree spreads its flops by 0.40 ns, the four partitions start
+up to 0.16 ns apart, the screen SRAMs' clocks arrive 0.23 ns after the latest
+partition flop, and the derates add 0.28 ns. Each level's sign-off measures its
+own registers only and passes.
 
-.. |clock_run| replace:: noumea_dle-route-2
-.. |clk_slow_arrival| replace:: 2.970 ns
-.. |clk_slow_skew| replace:: 0.195 ns
-.. |clk_fast_arrival| replace:: 1.307 ns
-.. |clk_fast_skew| replace:: 0.089 ns
-.. |pclk_slow_arrival| replace:: 0.599 ns
-.. |pclk_slow_skew| replace:: 0.008 ns
-.. |pclk_fast_arrival| replace:: 0.255 ns
-.. |pclk_fast_skew| replace:: 0.006 ns
-.. |flat_run| replace:: noumea_dle-route-3 with its ECO
+.. |clock_run| replace:: noumea_dle-route-3 with ECO 2
+.. |clk_slow_arrival| replace:: 3.353 ns
+.. |clk_slow_skew| replace:: 0.199 ns
+.. |clk_fast_arrival| replace:: 1.461 ns
+.. |clk_fast_skew| replace:: 0.071 ns
+.. |pclk_slow_arrival| replace:: 0.641 ns
+.. |pclk_slow_skew| replace:: 0.009 ns
+.. |pclk_fast_arrival| replace:: 0.269 ns
+.. |pclk_fast_skew| replace:: 0.004 ns
+.. |flat_run| replace:: noumea_dle-route-3 with ECO 2
 .. |flat_slow_insertion| replace:: 3.693 ns
-.. |flat_fast_insertion| replace:: 1.697 ns
+.. |flat_fast_insertion| replace:: 1.699 ns
 .. |flat_slow_skew| replace:: 1.063 ns
-.. |flat_fast_skew| replace:: 0.411 ns
+.. |flat_fast_skew| replace:: 0.412 ns
 
 ``pclk`` is asynchronous to ``clk`` and is not held to the insertion target.
 Every path between the two clocks is bounded to 8.5 ns in the block's
@@ -253,24 +258,30 @@ Each pad is 60 um wide and 86 um tall, drawn as three TopMetal1 strips of
 26 um with 4 um splits, since TopMetal1 wider than 30 um needs a slit. The
 north VDD pads lie on the VDD bar along the north edge and the north VSS pads
 on the VSS bar inside it, so the VSS pads sit 94 um further south. The table
-gives each pad's rectangle. The current that each pad carries is printed by
-``make handoff-pad-currents`` from a sign-off's static IR analysis, and the
-figures in the README's release note come from that command.
+gives each pad's rectangle and the current that it carries.
 
-======= ==================== ====================
-pad     x (um)               y (um)
-======= ==================== ====================
-VDD_N10 423.06 to 483.06     2,354.32 to 2,440.32
-VSS_N10 493.06 to 553.06     2,260.32 to 2,346.32
-VDD_N50 2,375.32 to 2,435.32 2,354.32 to 2,440.32
-VSS_N50 2,445.32 to 2,505.32 2,260.32 to 2,346.32
-VDD_N90 4,327.58 to 4,387.58 2,354.32 to 2,440.32
-VSS_N90 4,397.58 to 4,457.58 2,260.32 to 2,346.32
-VDD_S30 1,399.19 to 1,459.19 0.00 to 86.00
-VSS_S30 1,469.19 to 1,529.19 0.00 to 86.00
-VDD_S70 3,351.45 to 3,411.45 0.00 to 86.00
-VSS_S70 3,421.45 to 3,481.45 0.00 to 86.00
-======= ==================== ====================
+======= ==================== ==================== ========== ===========
+pad     x (um)               y (um)               mA         mA x 1.25
+======= ==================== ==================== ========== ===========
+VDD_N10 423.06 to 483.06     2,354.32 to 2,440.32 88.0       110.0
+VSS_N10 493.06 to 553.06     2,260.32 to 2,346.32 91.2       114.1
+VDD_N50 2,375.32 to 2,435.32 2,354.32 to 2,440.32 85.1       106.3
+VSS_N50 2,445.32 to 2,505.32 2,260.32 to 2,346.32 94.8       118.4
+VDD_N90 4,327.58 to 4,387.58 2,354.32 to 2,440.32 88.3       110.3
+VSS_N90 4,397.58 to 4,457.58 2,260.32 to 2,346.32 88.4       110.5
+VDD_S30 1,399.19 to 1,459.19 0.00 to 86.00        57.5       71.9
+VSS_S30 1,469.19 to 1,529.19 0.00 to 86.00        57.7       72.1
+VDD_S70 3,351.45 to 3,411.45 0.00 to 86.00        63.5       79.4
+VSS_S70 3,421.45 to 3,481.45 0.00 to 86.00        50.2       62.8
+======= ==================== ==================== ========== ===========
+
+The currents are those of the top's sign-off analysis of |pad_run| at the
+sustained workload (458.8 mW), printed by ``make handoff-pad-currents``, which
+checks that each net's five pads carry the analysis' whole 382.3 mA within 1%.
+They rest on the sign-off's typical-corner power of one bench workload and are
+estimates of the chip's current.
+
+.. |pad_run| replace:: noumea_dle-route-3 with ECO 2
 
 The x positions of the pads are fixed by the tap positions. Take the pad
 rectangles from the abstract of the release that you integrate.
@@ -282,14 +293,10 @@ The block draws nothing on TopMetal2 and its abstract has no TopMetal2 pin or
 obstruction, so you can route TopMetal2 anywhere over it. TopMetal1 is
 obstructed everywhere except on the ten pads, and you must land TopVia2 on
 the pads alone. Each pad must take its current at 1.25 times the workload
-within 70% of the technology's DC limits. Size every pad for 118 mA, the
-busiest pad of the first grid's analysis (noumea_dle-route-1). At 10 mA a
-TopVia2 cut and 16 mA/um of TopMetal2 this needs at least 17 TopVia2 cuts on
-each pad and at least 10.6 um of TopMetal2 width into it. The sign-off analysis
-of noumea_dle-route-3 puts at most 66 mA on a pad at 1.25 times, but its pad
-currents add to 299 mA a net at 1.25 times, short of the 478 mA that the
-measured 458.8 mW implies, which is not yet explained, so that figure is not
-used here. Both nets must reach every pad. A pad left open moves its current onto
+within 70% of the technology's DC limits. Size every pad for the busiest
+one, VSS_N50 at 118.4 mA. At 10 mA a TopVia2 cut and 16 mA/um of TopMetal2
+this needs at least 17 TopVia2 cuts on each pad and at least 10.6 um of
+TopMetal2 width into it. Both nets must reach every pad. A pad left open moves its current onto
 the other pads of its net and voids the block's IR analysis.
 
 The block's static drop is shared out as 1.25% for the top's grid and 0.35% in
@@ -313,27 +320,30 @@ pin. The table gives the state of the top's inputs in |antenna_run|.
 ==================================== ================ =========================
 inputs                               gate area (um2)  diode
 ==================================== ================ =========================
-``in_data``, ``in_valid``            0.11 to 0.73     ``in_data[88]`` and
-                                                      ``in_data[123]``
+``in_data``, ``in_valid``            0.11 to 0.73     ``in_data[97]``
 ``epoch_tick``                       0.21             none
 ``clk``                              2.90             none
 ``pclk``                             1.45             none
-``rst_n``, ``presetn``, APB requests 0.18             none
+``rst_n``, ``presetn``, APB requests 0.18             ``paddr[13]``
 ``pprot``                            none             none, not connected inside
-``scan_en``                          0.18             yes
+``scan_en``                          0.21             yes
 ``test_mode``                        0.31             none
-``scan_in``                          0.18 to 0.31     chains 4 to 8 and 11
+``scan_in``                          0.18 to 0.31     chains 4 to 11
 ==================================== ================ =========================
 
-.. |antenna_run| replace:: noumea_dle-route-2
+.. |antenna_run| replace:: noumea_dle-route-3 with ECO 2, read from the abstract that ``make handoff`` writes
 
 Inside the block the partition pins connect only to the top's own wires. Each
 of the partition's 443 inputs has an ``sg13g2_antennanp`` diode at its pin,
 and the partition's abstract carries the antenna areas of every signal pin, so
-the top's antenna check sees what lies behind each pin. A stricter run of the
-kit's antenna deck on the top's GDS (``make antenna-strict``) still marks ten
-gates above a ratio of 220 at the inputs of the north pins, in the band's top
-row, which the block's open items list.
+the top's antenna check sees what lies behind each pin. Each of the 221 nets
+from a partition output to top gates also has a diode, beside its first top
+gate, added by the top's timing ECO. A stricter run of the kit's antenna deck
+on the top's GDS (``make antenna-strict``, on |antenna_strict_run|), which
+counts a diode only where it sits on the net, reports ten markers at ratios
+of 200.7 to 215.8, none above the 220 that may stand against the limit of 200.
+
+.. |antenna_strict_run| replace:: noumea_dle-route-3 with ECO 2
 
 Modes and scan
 ==============
@@ -349,15 +359,15 @@ The block is fully scanned with 21 chains. Chain 4k+j on ``scan_in[4k+j]``
 and ``scan_out[4k+j]`` is chain j of partition k (``u_source0`` to
 ``u_source3``). Chains 16 to 19 hold the top's own ``clk`` flops, and chain 20
 holds the ``pclk`` flops of the APB port. No chain mixes clocks. The lengths
-below are those of noumea_dle-route-2 and dle_source-route-4, and scan
-insertion sets them anew in each build.
+below are those of noumea_dle-route-3 and dle_source-route-5, from
+``make scan-shift``, and scan insertion sets them anew in each build.
 
 ========================= ============ ==========
 chains                    clock        flops
 ========================= ============ ==========
 4k, 4k+1 and 4k+2         ``clk``      805 each
 4k+3                      ``clk``      804 each
-16 to 19                  ``clk``      1,075 each
+16 to 19                  ``clk``      1,076 each
 20                        ``pclk``     97
 ========================= ============ ==========
 
@@ -367,7 +377,7 @@ replaces every reset synchroniser and every flop of the reset pipeline with
 the reset port itself, so that no shifted value can reset a flop, and a reset
 port held low resets the flops behind it. Data enters on the rising edge of
 each chain's clock, and the first bit shifted in appears on ``scan_out``
-after as many edges as the chain has flops. Shift for at least 1,075 cycles
+after as many edges as the chain has flops. Shift for at least 1,076 cycles
 to load or unload every chain. The clock gates are ``sg13g2_slgcp_1`` cells
 whose test enable is ``scan_en``, so every gated register shifts.
 

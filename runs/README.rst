@@ -195,6 +195,16 @@ and all three corners.
      - 0 (sign-off)
      - 37,199
      - not read
+   * - noumea_dle-route-3, ECO 2
+     - 803a14e
+     - second ECO on the routed top, whole and release sign-off (PASS)
+     - +0.015
+     - 0.00
+     - +0.044 (shift, fast)
+     - 0
+     - 0 (sign-off)
+     - 37,423
+     - 626,942
 
 The records below give the cause and the fix behind each change.
 
@@ -209,3 +219,5 @@ The records below give the cause and the fix behind each change.
 - noumea_dle-grid.rst: the grid rebuild that chose the revised power grid.
 - noumea_dle-route-3.rst: the top on the revised grid, its timing ECO and its
   whole sign-off.
+- noumea_dle-eco-2.rst: the second timing ECO (shift-mode hold, diodes on the
+  partitions' output nets), the top's SIGNOFF PASS, and the own checks on it.
