@@ -753,6 +753,12 @@ The sustained power measured on the first routed top is 457 mW, which is
 381 mA a net from 1.2 V, and 476 mA at 1.25 times, about 95 mA a tap on
 average.
 
+The sign-off's drop analysis of the routed top on this grid
+(noumea_dle-route-3 with ECO 2, 458.8 mW) confirms the split below: the three
+north pads of a net carry 68% (VDD) and 72% (VSS) of its 382.3 mA, 85 to 95 mA
+each, and the two south pads 50 to 64 mA each, at the workload. The busiest
+pad, VSS_N50, carries 118.4 mA at 1.25 times.
+
 A north bar between two north taps 1,952 um apart is fed from both ends and
 carries the current of the straps between them. If the north end of the
 straps takes 70% of the current, that is about 0.7 x 476 x 1,952 / 4,880 =
