@@ -119,6 +119,11 @@ its flops by 0.40 ns (its sign-off's clock skew, 0.401 ns), and at the
 partition's flops alone the two 5% derates add 0.28 ns, so a partition by
 itself reads 0.67 ns in this measure. Taking the screen SRAMs' clocks from an
 earlier point of the trunk, the route-3 record's proposal, would leave the
-partition's own 0.67 ns plus the 0.16 ns between partitions. Closing it needs
+partition's own 0.67 ns plus the 0.16 ns between partitions. Most of a
+partition's flops lie within 0.15 ns of each other; its extremes are a few
+ring flops near the clock pin (early) and Farrow flops (late). Over the whole
+die the 1st to 99th percentile of the sinks runs from 2.747 ns (early) to
+3.641 ns (late), and 1,113 sinks, the top's shadow banks and the screen SRAMs
+among them, arrive later than 3.5 ns. Closing it needs
 a partition tree of about half its present spread and a new top tree; both are
 layout runs that were not made.

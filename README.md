@@ -70,7 +70,7 @@ Release 1.0 is tagged `v1.0` (commit 0d49ca0). Its note, as it stood: the partit
 
 Each miss of a sign-off check stands in signoff/pending with its figure, and each own-check miss below.
 
-- Flat clock skew 1.063 ns at slow against 0.7 ns (pending `flat-timing`), from the earliest early arrival at a partition flop (2.630 ns) to the latest late arrival at a screen SRAM's clock (3.693 ns). Each partition's own tree spreads its flops by 0.40 ns (its sign-off's clock skew), which with both 5% derates reads 0.67 ns at a partition alone; the four partitions start up to 0.16 ns apart and the screen SRAMs' clocks come 0.23 ns after the latest partition flop. It needs a partition tree of about half the spread and a new top tree, layout runs that were not made. At fast the skew is 0.412 ns.
+- Flat clock skew 1.063 ns at slow against 0.7 ns (pending `flat-timing`), from the earliest early arrival at a partition flop (2.630 ns) to the latest late arrival at a screen SRAM's clock (3.693 ns). Each partition's own tree spreads its flops by 0.40 ns (its sign-off's clock skew), which with both 5% derates reads 0.67 ns at a partition alone (most of its flops lie within 0.15 ns of each other; the extremes are a few ring and Farrow flops); the four partitions start up to 0.16 ns apart, and the top's shadow banks and screen SRAMs come up to 0.23 ns after the latest partition flop (1,113 sinks later than 3.5 ns). It needs a partition tree of about half the spread and a new top tree, layout runs that were not made. At fast the skew is 0.412 ns.
 - The setup margin is 15 ps at slow; the epoch control's shadow-write gating net, which the first ECO buffered, crosses the band and would be better registered beside each bank.
 - `make signoff` runs the ORFS stages through their own make, which judges by file dates: in a build folder whose files were copied, it reran the partition's global routing (stopped by hand before it wrote a result). A clean build is not affected.
 
