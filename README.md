@@ -2,7 +2,7 @@
 
 Noumea-DLE is the delay and phase emulator block of a deep-space network test set. It presents a station receiver with up to four spacecraft in one antenna beam: each of four 32-bit sample streams (16-bit I and Q, one sample per cycle) gets its own residual differential delay of 0 to 16 us and its own carrier phase, both following cubic polynomials stepped every sample, and the four are summed into one composite stream. It is built in IHP SG13G2 at 117.5 MHz as four hardened `dle_source` partitions (ring buffer over four two-port SRAMs, delay and phase accumulators, cubic Farrow interpolator, phase rotator) under the top level `noumea_dle` (shadow registers with an epoch commit, two phase-screen SRAMs and their interpolators, the combiner and an APB4 register file).
 
-![noumea_dle routed: four partitions along the south edge, the band with the screen SRAMs along the north](runs/noumea_dle_routed.png)
+![noumea_dle-route-3 as routed, before its ECO: four partitions along the south edge, the band with the screen SRAMs along the north](runs/noumea_dle_routed.png)
 
 The documents are in doc/: the specification (doc/specification.rst), the ports and registers (doc/interface.rst), the design review table (doc/design_review.rst) and integration notes (doc/integration.rst). The runs that decided something are recorded in runs/.
 
@@ -51,7 +51,7 @@ Release 1.1 is tagged `v1.1` on the commit that records it. Both levels sign off
 - noumea_dle: `signoff run --release` gives SIGNOFF PASS (31 passed), noumea_dle-route-3 with ECO 2 at 803a14e; the whole run with `--record` at the same commit gives SIGNOFF PASS (30 passed; `record` is not applicable in a run that records), and runs/signoff.csv holds its figures.
 - Own scripts on the same databases: scan shift and four-state pass at both levels; the floorplan check passes at both levels; the flat IR and current-density maps pass; the strict antenna count passes (none above 220); the pad currents add up to the analysis' total; flat timing passes setup, hold and insertion in both modes at slow and fast and fails skew at slow (1.063 ns against 0.7).
 - `make handoff` builds and reads back every view of both levels from the final databases (23 read-back checks pass, build/handoff with its manifest).
-- A new user's run: a clean clone of 803a14e, `bash .ci/run`, then `make signoff` and `make handoff` from an empty build/: started, not finished at this commit.
+- A new user's run, a clean clone of 803a14e outside the project's folder: `bash .ci/run` passed (696 s); `make signoff` from an empty build/ took 12,058 s (3 h 21 min) and rebuilt both levels to the same figures, SIGNOFF PASS for dle_source (28 passed) and noumea_dle (29 passed; the lock check is not applicable outside the project's folder), and its own checks stopped at flat timing (at 803a14e the check crashed and make had no -k; fixed since); `make handoff` then took 3,384 s and failed 2 of 23 read-back checks, since the flow's make rewrote the partition's GDS after sign-off had judged it (file dates), so the views no longer match the judged files (open).
 
 ## Release 1.0
 
@@ -72,7 +72,7 @@ Each miss of a sign-off check stands in signoff/pending with its figure, and eac
 
 - Flat clock skew 1.063 ns at slow against 0.7 ns (pending `flat-timing`), from the earliest early arrival at a partition flop (2.630 ns) to the latest late arrival at a screen SRAM's clock (3.693 ns). Each partition's own tree spreads its flops by 0.40 ns (its sign-off's clock skew), which with both 5% derates reads 0.67 ns at a partition alone (most of its flops lie within 0.15 ns of each other; the extremes are a few ring and Farrow flops); the four partitions start up to 0.16 ns apart, and the top's shadow banks and screen SRAMs come up to 0.23 ns after the latest partition flop (1,113 sinks later than 3.5 ns). It needs a partition tree of about half the spread and a new top tree, layout runs that were not made. At fast the skew is 0.412 ns.
 - The setup margin is 15 ps at slow; the epoch control's shadow-write gating net, which the first ECO buffered, crosses the band and would be better registered beside each bank.
-- `make signoff` runs the ORFS stages through their own make, which judges by file dates: in a build folder whose files were copied, it reran the partition's global routing (stopped by hand before it wrote a result). A clean build is not affected.
+- `make signoff` and `make handoff` run the ORFS stages through their own make, which judges by file dates: in a build folder whose files were copied it reran the partition's global routing (stopped by hand before it wrote a result), and in the new user's clean build `make handoff` rewrote the partition's GDS after sign-off had judged it, so two hand-off read-back checks failed there. The hand-off targets should not call the flow's stages.
 
 ## Building
 
