@@ -45,6 +45,30 @@ mutants:
 mutants-source:
 	$(SIGNOFF) run signoff/dle_source.toml -j $(THREADS) --only mutants --out build/signoff/dle_source.mutants
 
+# Flow runs judged by content
+# ORFS judges its stages by file dates and writes the GDS again on every finish, since its merge
+# rule has a phony prerequisite. Each level's place and final targets therefore run the flow only
+# when its inputs differ from the stamp that the last complete run left, and then from an empty
+# level folder, since ORFS does not see a changed partition view or a file of the same date.
+# The inputs are the RTL, the constraints and the level's flow folder; the make files that call
+# ORFS are left out, so that editing a check target reruns no flow.
+# Arguments: level, stage (place or final), stamp folder, inputs, results, flow command, and for
+# a final run the placement's inputs, which it stamps as well
+INPUT_STAMP = scripts/input_stamp.sh
+
+# Call ORFS by a name of its own, so that make -n only prints a flow run and never starts one
+FLOW_MAKE ?= make
+stamped_flow = hash=$$($(INPUT_STAMP) $(4)) || exit 1; \
+  $(if $(7),placed=$$($(INPUT_STAMP) $(7)) || exit 1;) \
+  if [ "$$(cat $(3)/$(2).sha256 2>/dev/null)" = "$$hash" ] && ls $(5) > /dev/null 2>&1; then \
+    echo "$(1): flow inputs unchanged since the last complete run, $(if $(filter place,$(2)),placed,final) database kept"; \
+  else \
+    echo "$(1): no stamp of a complete run matches the flow inputs, running the flow to $(2)"; \
+    rm -rf $(addprefix $(patsubst %/stamps,%,$(3))/,results logs reports objects) $(3) && $(6) && mkdir -p $(3) && \
+    echo $$hash > $(3)/$(2).sha256 $(if $(7),&& echo $$placed > $(3)/place.sha256) && \
+    echo "$(1): $(2) stamped in $(3)"; \
+  fi
+
 -include flow/dle_source.mk
 -include flow/noumea_dle.mk
 
@@ -397,7 +421,7 @@ handoff: handoff-views
 	HANDOFF_SHOW=1 $(HANDOFF_STEP) logs/check -- $(HANDOFF_CHECK)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
 
-handoff-views: dle_source-final-views noumea_dle-final
+handoff-views: dle_source-final-views-current noumea_dle-final
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/noumea_dle $(HANDOFF)/dle_source
 

@@ -3,8 +3,16 @@
 DLE_SOURCE_CONFIG := $(CURDIR)/flow/dle_source/config.mk
 DLE_SOURCE_BUILD := $(CURDIR)/build/dle_source
 DLE_SOURCE_RESULTS := $(DLE_SOURCE_BUILD)/results/ihp-sg13g2/dle_source/base
-DLE_SOURCE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+DLE_SOURCE_ORFS = $(FLOW_MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(DLE_SOURCE_CONFIG) WORK_HOME=$(DLE_SOURCE_BUILD) NUM_CORES=4
+
+# Flow inputs, judged by content
+# Scripts that only read the finished database are left out, so that editing them reruns no flow.
+DLE_SOURCE_STAMPS = $(DLE_SOURCE_BUILD)/stamps
+DLE_SOURCE_AFTER_FLOW = views.tcl abstract_antenna.tcl check_abstract.py review.tcl picture.tcl
+DLE_SOURCE_INPUTS = rtl constraints \
+	$(filter-out $(addprefix flow/dle_source/,$(DLE_SOURCE_AFTER_FLOW)),$(wildcard flow/dle_source/*))
+DLE_SOURCE_FINAL = $(DLE_SOURCE_RESULTS)/6_final.odb $(DLE_SOURCE_RESULTS)/6_final.gds
 
 .PHONY: dle_source-synth dle_source-floorplan dle_source-place
 
@@ -14,8 +22,8 @@ dle_source-synth:
 dle_source-floorplan: dle_source-synth
 	$(DLE_SOURCE_ORFS) floorplan
 
-dle_source-place: dle_source-floorplan
-	$(DLE_SOURCE_ORFS) place
+dle_source-place:
+	@$(call stamped_flow,dle_source,place,$(DLE_SOURCE_STAMPS),$(DLE_SOURCE_INPUTS),$(DLE_SOURCE_RESULTS)/3_place.odb,$(DLE_SOURCE_ORFS) place,)
 
 # Clock tree, routing and GDS, continuing from the placed database
 .PHONY: dle_source-cts dle_source-route dle_source-final
@@ -26,8 +34,8 @@ dle_source-cts: dle_source-place
 dle_source-route: dle_source-cts
 	$(DLE_SOURCE_ORFS) route
 
-dle_source-final: dle_source-route
-	$(DLE_SOURCE_ORFS) finish
+dle_source-final:
+	@$(call stamped_flow,dle_source,final,$(DLE_SOURCE_STAMPS),$(DLE_SOURCE_INPUTS),$(DLE_SOURCE_FINAL),$(DLE_SOURCE_ORFS) finish,$(DLE_SOURCE_INPUTS))
 
 # Liberty by corner, one corner a session
 DLE_SOURCE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -91,11 +99,31 @@ dle_source_final_view = (for corner in slow typ fast; do \
 	  status=$$?; grep "^dle_source:" $(2)_$$corner.log; [ $$status = 0 ] || exit 1; \
 	done)
 
-.PHONY: dle_source-final-views dle_source-final-views-selftest
+# Inputs and results of the routed partition's views
+DLE_SOURCE_VIEW_INPUTS = $(DLE_SOURCE_RESULTS)/6_final.odb \
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(DLE_SOURCE_PARASITICS)/parasitics/$(corner).spef) \
+	flow/dle_source/views.tcl flow/dle_source/abstract_antenna.tcl constraints/dle_source_func.sdc
+DLE_SOURCE_FINAL_VIEWS = $(addprefix $(DLE_SOURCE_BUILD)/abstract_final/, \
+	dle_source.lef dle_source_slow.lib dle_source_typ.lib dle_source_fast.lib)
+
+.PHONY: dle_source-final-views dle_source-final-views-current dle_source-final-views-selftest
 dle_source-final-views: dle_source-parasitics
+	rm -f $(DLE_SOURCE_STAMPS)/views.sha256
 	$(call dle_source_final_view,,$(DLE_SOURCE_BUILD)/final_views)
 	CHECK_TECH_LEF=$(DLE_SOURCE_TECH_LEF) CHECK_LEF=$(DLE_SOURCE_BUILD)/abstract_final/dle_source.lef \
 	  openroad -python -no_init -exit flow/dle_source/check_abstract.py
+	mkdir -p $(DLE_SOURCE_STAMPS)
+	$(INPUT_STAMP) $(DLE_SOURCE_VIEW_INPUTS) > $(DLE_SOURCE_STAMPS)/views.sha256
+
+# Make the views only when their inputs changed since they were written
+# Readers of the views use this target, so that they start no extraction on a signed-off partition.
+dle_source-final-views-current: dle_source-final
+	@if [ "$$(cat $(DLE_SOURCE_STAMPS)/views.sha256 2>/dev/null)" = "$$($(INPUT_STAMP) $(DLE_SOURCE_VIEW_INPUTS) 2>/dev/null)" ] \
+	  && ls $(DLE_SOURCE_FINAL_VIEWS) > /dev/null 2>&1; then \
+	  echo "dle_source: view inputs unchanged since the views were written, views kept"; \
+	else \
+	  $(MAKE) --no-print-directory dle_source-final-views; \
+	fi
 
 # Show that the checks fail on a view whose clock tree path is 0.2 ns short and on an abstract
 # without antenna areas

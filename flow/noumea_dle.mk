@@ -3,7 +3,7 @@
 NOUMEA_DLE_CONFIG := $(CURDIR)/flow/noumea_dle/config.mk
 NOUMEA_DLE_BUILD := $(CURDIR)/build/noumea_dle
 NOUMEA_DLE_RESULTS := $(NOUMEA_DLE_BUILD)/results/ihp-sg13g2/noumea_dle/base
-NOUMEA_DLE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+NOUMEA_DLE_ORFS = $(FLOW_MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(NOUMEA_DLE_CONFIG) WORK_HOME=$(NOUMEA_DLE_BUILD) NUM_CORES=4
 
 # Partition outline for the placeholder, from the partition flow's die
@@ -16,14 +16,28 @@ $(NOUMEA_DLE_BUILD)/placeholder/dle_source.lef: flow/noumea_dle/placeholder.tcl 
 	tclsh flow/noumea_dle/placeholder.tcl $(NOUMEA_DLE_BUILD)/placeholder \
 		$(word 3,$(DLE_SOURCE_DIE)) $(word 4,$(DLE_SOURCE_DIE))
 
+# Flow inputs, judged by content
+# Scripts that only read the finished database, the ECO's among them, are left out. The
+# partition's views and GDS are those that the config picks when the flow starts, so the
+# config itself is asked for them.
+NOUMEA_DLE_STAMPS = $(NOUMEA_DLE_BUILD)/stamps
+NOUMEA_DLE_AFTER_FLOW = abstract.tcl eco.tcl eco_check.tcl review.tcl picture.tcl
+NOUMEA_DLE_INPUTS = rtl constraints \
+	$(filter-out $(addprefix flow/noumea_dle/,$(NOUMEA_DLE_AFTER_FLOW)),$(wildcard flow/noumea_dle/*))
+noumea_dle_partition = $$(MAKEFLAGS= $(MAKE) -s -f flow/noumea_dle/config.mk --eval 'partition: ; @echo $(1)' partition)
+NOUMEA_DLE_PLACE_INPUTS = $(NOUMEA_DLE_INPUTS) \
+	$(call noumea_dle_partition,$$(PARTITION_LEF) $$(PARTITION_SLOW_LIB) $$(PARTITION_FAST_LIB) $$(PARTITION_TYP_LIB))
+NOUMEA_DLE_FINAL_INPUTS = $(NOUMEA_DLE_PLACE_INPUTS) $(call noumea_dle_partition,$$(PARTITION_GDS))
+NOUMEA_DLE_FINAL = $(NOUMEA_DLE_RESULTS)/6_final.odb $(NOUMEA_DLE_RESULTS)/6_final.gds
+
 noumea_dle-synth: $(NOUMEA_DLE_BUILD)/placeholder/dle_source.lef
 	$(NOUMEA_DLE_ORFS) synth
 
 noumea_dle-floorplan: noumea_dle-synth
 	$(NOUMEA_DLE_ORFS) floorplan
 
-noumea_dle-place: noumea_dle-floorplan
-	$(NOUMEA_DLE_ORFS) place
+noumea_dle-place: $(NOUMEA_DLE_BUILD)/placeholder/dle_source.lef
+	@$(call stamped_flow,noumea_dle,place,$(NOUMEA_DLE_STAMPS),$(NOUMEA_DLE_PLACE_INPUTS),$(NOUMEA_DLE_RESULTS)/3_place.odb,$(NOUMEA_DLE_ORFS) place,)
 
 # Repair setup and hold once on the legal placement, for the review of the placed top.
 # The clock tree starts from the placement itself and repairs in its own hook.
@@ -40,8 +54,8 @@ noumea_dle-cts: noumea_dle-place
 noumea_dle-route: noumea_dle-cts
 	$(NOUMEA_DLE_ORFS) route
 
-noumea_dle-final: noumea_dle-route
-	$(NOUMEA_DLE_ORFS) finish
+noumea_dle-final: $(NOUMEA_DLE_BUILD)/placeholder/dle_source.lef
+	@$(call stamped_flow,noumea_dle,final,$(NOUMEA_DLE_STAMPS),$(NOUMEA_DLE_FINAL_INPUTS),$(NOUMEA_DLE_FINAL),$(NOUMEA_DLE_ORFS) finish,$(NOUMEA_DLE_PLACE_INPUTS))
 
 # Hold the synthesised netlist's constraints to the locked limits
 noumea_dle-early: noumea_dle-synth

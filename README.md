@@ -72,7 +72,6 @@ Each miss of a sign-off check stands in signoff/pending with its figure, and eac
 
 - Flat clock skew 1.063 ns at slow against 0.7 ns (pending `flat-timing`), from the earliest early arrival at a partition flop (2.630 ns) to the latest late arrival at a screen SRAM's clock (3.693 ns). Each partition's own tree spreads its flops by 0.40 ns (its sign-off's clock skew), which with both 5% derates reads 0.67 ns at a partition alone (most of its flops lie within 0.15 ns of each other; the extremes are a few ring and Farrow flops); the four partitions start up to 0.16 ns apart, and the top's shadow banks and screen SRAMs come up to 0.23 ns after the latest partition flop (1,113 sinks later than 3.5 ns). It needs a partition tree of about half the spread and a new top tree, layout runs that were not made. At fast the skew is 0.412 ns.
 - The setup margin is 15 ps at slow; the epoch control's shadow-write gating net, which the first ECO buffered, crosses the band and would be better registered beside each bank.
-- `make signoff` and `make handoff` run the ORFS stages through their own make, which judges by file dates: in a build folder whose files were copied it reran the partition's global routing (stopped by hand before it wrote a result), and in the new user's clean build `make handoff` rewrote the partition's GDS after sign-off had judged it, so two hand-off read-back checks failed there. The hand-off targets should not call the flow's stages.
 
 ## Building
 
@@ -83,8 +82,8 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `bash .ci/run` | the CI: cases, bench, coverage and mutants on both levels, the partition through placement, the placed-design gate and the floorplan and scan check (each also on a broken input), early sign-off on both levels, the top's synthesis |
 | `make signoff` | both levels from a clean checkout to GDS, the top's timing ECO, the whole sign-off of each, and every own check |
 | `make bench`, `make coverage`, `make mutants` (and `-source`) | `signoff run --only` on each level |
-| `make dle_source-final`, `make noumea_dle-final`, `make noumea_dle-eco` | each level's flow to GDS, and the timing ECO on the routed top |
-| `make dle_source-final-views` | the partition's abstract LEF with antenna areas and Liberty (slow, typ, fast) on sign-off's parasitics, one corner a session, with the latency and abstract checks |
+| `make dle_source-final`, `make noumea_dle-final`, `make noumea_dle-eco` | each level's flow to GDS, and the timing ECO on the routed top; a level's flow runs only when the content of its inputs differs from the stamp in build/LEVEL/stamps that its last complete run left, and then from an empty level folder |
+| `make dle_source-final-views` | the partition's abstract LEF with antenna areas and Liberty (slow, typ, fast) on sign-off's parasitics, one corner a session, with the latency and abstract checks; the hand-off reads them through `dle_source-final-views-current`, which makes them only when their inputs changed |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-maps`, `make antenna-strict`, `make handoff-pad-currents` | the own checks on the final netlists and databases, each with a `-selftest` target that shows it failing on a bad input |
 | `make grid-rebuild` | the grid alone rebuilt on a routed top, to judge a grid change with `make ir-maps-flat` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, each read back |
