@@ -97,6 +97,84 @@ foreach inst [$block getInsts] {
 }
 puts $record "Top gates driven by a partition: [llength $diode_sites]"
 
+# Plan the clock tree's balance across the hierarchy
+# Flat timing measures skew from the earliest early arrival to the latest late one, over the
+# band's flops, the screen SRAMs and every partition flop, and the routed tree leaves whole
+# subtrees apart. Buffers can only delay, so the tree is walked from the clock port, and each
+# node (a buffer's or clock gate's input, a screen SRAM's or a partition's clock pin) is
+# delayed until the latest sink below it reaches the latest sink of all, in whole steps of one
+# sg13g2_buf_16 (about 0.115 ns at the slow corner, from the tree builder's hook). A
+# partition's latest sink is its pin's arrival plus its view's latest clock tree path.
+source $::env(TOP_FLOW)/clock_tools.tcl
+set clock_step 0.115
+lassign [view_latency $::env(ADDITIONAL_SLOW_LIBS)] view_earliest view_latest
+
+# Find the latest sink below every node
+proc clock_walk {net} {
+  set latest -1.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set output ""
+    if {[$master getName] eq "dle_source"} {
+      set below [expr {[lindex [slow_arrivals [list $pin]] 0] + $::view_latest}]
+    } elseif {[$master isBlock]} {
+      set below [lindex [slow_arrivals [list $pin]] 0]
+    } elseif {[$master getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          set output [$other getNet]
+        }
+      }
+    } elseif {[$master isSequential]} {
+      set latest [expr {max($latest, [lindex [slow_arrivals [list $pin]] 0])}]
+      continue
+    } else {
+      continue
+    }
+    if {$output ne ""} {
+      if {$output eq "NULL"} continue
+      set below [clock_walk $output]
+      dict set ::clock_outputs $pin $output
+    }
+    dict set ::clock_nodes $pin [list $net $below]
+    set latest [expr {max($latest, $below)}]
+  }
+  return $latest
+}
+set clock_nodes {}
+set clock_outputs {}
+set clock_root [[$block findBTerm clk] getNet]
+set clock_latest [clock_walk $clock_root]
+
+# Delay each node by the steps that its latest sink can take, less those above it
+proc clock_plan {net above} {
+  dict for {pin fields} $::clock_nodes {
+    lassign $fields parent below
+    if {$parent ne $net} continue
+    set room [expr {$::clock_latest - $below - $above * $::clock_step}]
+    set steps [expr {max(0, int(floor($room / $::clock_step + 0.25)))}]
+    if {$steps} {
+      dict set ::clock_steps $pin $steps
+    }
+    if {[dict exists $::clock_outputs $pin]} {
+      clock_plan [dict get $::clock_outputs $pin] [expr {$above + $steps}]
+    }
+  }
+}
+set clock_steps {}
+clock_plan $clock_root 0
+puts $record [format "Clock sinks aligned on the latest, %.3f ns at slow, by %d buffers at %d nodes" \
+  $clock_latest [tcl::mathop::+ 0 {*}[dict values $clock_steps]] [dict size $clock_steps]]
+dict for {pin steps} $clock_steps {
+  puts $record [format "Clock node %-50s latest sink %.3f ns, %d buffers" $pin [lindex [dict get $clock_nodes $pin] 1] $steps]
+}
+progress "clock tree walked, [dict size $clock_nodes] nodes, [dict size $clock_steps] to delay"
+
 # Hand on the routed top unchanged when it meets and needs no diode
 set misses [llength $shift_pins]
 dict for {corner slacks} $before {
@@ -118,7 +196,8 @@ foreach site $diode_sites {
     incr diodes_needed
   }
 }
-if {$misses == 0 && $diodes_needed == 0} {
+set clock_buffers_needed [dict size $clock_steps]
+if {$misses == 0 && $diodes_needed == 0 && $clock_buffers_needed == 0} {
   foreach view [glob $::env(ECO_SOURCE)/6_final.*] {
     file copy -force $view $::env(RESULTS_DIR)
   }
@@ -163,14 +242,32 @@ if {![grt::have_routes]} {
   error "noumea_dle eco: the routed top holds no global routes"
 }
 
+# Delay the early clock nodes, as planned above
+set clock_buffers 0
+dict for {name steps} $clock_steps {
+  set pin [get_pins $name]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yMax]]]
+  for {set step 0} {$step < $steps} {incr step} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -location $location \
+      -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+    incr clock_buffers
+  }
+}
+puts $record "Clock buffers added for the balance across the hierarchy: $clock_buffers"
+progress "$clock_buffers clock buffers added"
+
 # Repair setup, then hold
 # Setup repair swaps no pins. A rerouted net is timed from its global route, which read about
 # half the extracted capacitance on the long nets here, and a swap then gained a third of
-# what repair expected.
+# what repair expected. The new clock nets are timed the same way, and in a trial on the
+# routed top with the clock balance, routing took back 0.08 ns of setup slack (the shadow
+# banks' write data) and 0.055 ns of hold slack at the fast corner against what repair saw, so
+# both margins are 0.1 ns.
 set footprint [expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap {*}$footprint -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap {*}$footprint -verbose
 progress "setup repaired"
-repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 {*}$footprint -verbose
+repair_timing -hold -setup_margin 0.0 -hold_margin 0.1 {*}$footprint -verbose
 progress "hold repaired"
 
 # Delay the endpoints that hold repair left (RSZ-0064)
