@@ -218,26 +218,27 @@ The figures come from the top's sign-off of |clock_run|, with a
 at most |flat_slow_insertion| at slow and |flat_fast_insertion| at fast, with a
 spread of |flat_slow_skew| at slow and |flat_fast_skew| at fast, from the earliest
 early arrival to the latest late one, so with both 5% derates in it. The spread at
-slow is over the 0.7 ns target and is an open item of the block: each
-partition's own tree spreads its flops by 0.40 ns, the four partitions start
-up to 0.16 ns apart, the screen SRAMs' clocks arrive 0.23 ns after the latest
-partition flop, and the derates add 0.28 ns. Each level's sign-off measures its
+slow is over the 0.7 ns target and is an open item of the block. The top's
+timing ECO balances its tree against the partitions, so that the latest sink
+under every branch comes within one buffer of the latest of all; what is left
+is each partition's own tree, which spreads its flops over 0.38 ns, and the
+two derates on about 3.5 ns of insertion, which add about 0.35 ns. Each level's sign-off measures its
 own registers only and passes.
 
-.. |clock_run| replace:: noumea_dle-route-3 with ECO 2
-.. |clk_slow_arrival| replace:: 3.353 ns
-.. |clk_slow_skew| replace:: 0.199 ns
-.. |clk_fast_arrival| replace:: 1.461 ns
-.. |clk_fast_skew| replace:: 0.071 ns
-.. |pclk_slow_arrival| replace:: 0.641 ns
+.. |clock_run| replace:: noumea_dle-route-3 with ECO 3
+.. |clk_slow_arrival| replace:: 3.530 ns
+.. |clk_slow_skew| replace:: 0.175 ns
+.. |clk_fast_arrival| replace:: 1.556 ns
+.. |clk_fast_skew| replace:: 0.075 ns
+.. |pclk_slow_arrival| replace:: 0.642 ns
 .. |pclk_slow_skew| replace:: 0.009 ns
-.. |pclk_fast_arrival| replace:: 0.269 ns
-.. |pclk_fast_skew| replace:: 0.004 ns
-.. |flat_run| replace:: noumea_dle-route-3 with ECO 2
-.. |flat_slow_insertion| replace:: 3.693 ns
-.. |flat_fast_insertion| replace:: 1.699 ns
-.. |flat_slow_skew| replace:: 1.063 ns
-.. |flat_fast_skew| replace:: 0.412 ns
+.. |pclk_fast_arrival| replace:: 0.270 ns
+.. |pclk_fast_skew| replace:: 0.003 ns
+.. |flat_run| replace:: noumea_dle-route-3 with ECO 3
+.. |flat_slow_insertion| replace:: 3.760 ns
+.. |flat_fast_insertion| replace:: 1.851 ns
+.. |flat_slow_skew| replace:: 0.849 ns
+.. |flat_fast_skew| replace:: 0.494 ns
 
 ``pclk`` is asynchronous to ``clk`` and is not held to the insertion target.
 Every path between the two clocks is bounded to 8.5 ns in the block's
@@ -263,25 +264,25 @@ gives each pad's rectangle and the current that it carries.
 ======= ==================== ==================== ========== ===========
 pad     x (um)               y (um)               mA         mA x 1.25
 ======= ==================== ==================== ========== ===========
-VDD_N10 423.06 to 483.06     2,354.32 to 2,440.32 88.0       110.0
-VSS_N10 493.06 to 553.06     2,260.32 to 2,346.32 91.2       114.1
-VDD_N50 2,375.32 to 2,435.32 2,354.32 to 2,440.32 85.1       106.3
-VSS_N50 2,445.32 to 2,505.32 2,260.32 to 2,346.32 94.8       118.4
-VDD_N90 4,327.58 to 4,387.58 2,354.32 to 2,440.32 88.3       110.3
-VSS_N90 4,397.58 to 4,457.58 2,260.32 to 2,346.32 88.4       110.5
-VDD_S30 1,399.19 to 1,459.19 0.00 to 86.00        57.5       71.9
-VSS_S30 1,469.19 to 1,529.19 0.00 to 86.00        57.7       72.1
+VDD_N10 423.06 to 483.06     2,354.32 to 2,440.32 88.3       110.4
+VSS_N10 493.06 to 553.06     2,260.32 to 2,346.32 91.6       114.5
+VDD_N50 2,375.32 to 2,435.32 2,354.32 to 2,440.32 85.3       106.6
+VSS_N50 2,445.32 to 2,505.32 2,260.32 to 2,346.32 94.9       118.7
+VDD_N90 4,327.58 to 4,387.58 2,354.32 to 2,440.32 88.4       110.5
+VSS_N90 4,397.58 to 4,457.58 2,260.32 to 2,346.32 88.5       110.6
+VDD_S30 1,399.19 to 1,459.19 0.00 to 86.00        57.6       72.0
+VSS_S30 1,469.19 to 1,529.19 0.00 to 86.00        57.8       72.3
 VDD_S70 3,351.45 to 3,411.45 0.00 to 86.00        63.5       79.4
-VSS_S70 3,421.45 to 3,481.45 0.00 to 86.00        50.2       62.8
+VSS_S70 3,421.45 to 3,481.45 0.00 to 86.00        50.3       62.8
 ======= ==================== ==================== ========== ===========
 
 The currents are those of the top's sign-off analysis of |pad_run| at the
-sustained workload (458.8 mW), printed by ``make handoff-pad-currents``, which
-checks that each net's five pads carry the analysis' whole 382.3 mA within 1%.
+sustained workload (459.7 mW), printed by ``make handoff-pad-currents``, which
+checks that each net's five pads carry the analysis' whole 383.1 mA within 1%.
 They rest on the sign-off's typical-corner power of one bench workload and are
 estimates of the chip's current.
 
-.. |pad_run| replace:: noumea_dle-route-3 with ECO 2
+.. |pad_run| replace:: noumea_dle-route-3 with ECO 3
 
 The x positions of the pads are fixed by the tap positions. Take the pad
 rectangles from the abstract of the release that you integrate.
@@ -331,7 +332,7 @@ inputs                               gate area (um2)  diode
 ``scan_in``                          0.18 to 0.31     chains 4 to 11
 ==================================== ================ =========================
 
-.. |antenna_run| replace:: noumea_dle-route-3 with ECO 2, read from the abstract that ``make handoff`` writes
+.. |antenna_run| replace:: noumea_dle-route-3 with ECO 2, read from the abstract that ``make handoff`` writes (in ECO 3's abstract ``clk``, ``pclk`` and ``epoch_tick`` read the same; the other rows were not read again)
 
 Inside the block the partition pins connect only to the top's own wires. Each
 of the partition's 443 inputs has an ``sg13g2_antennanp`` diode at its pin,
@@ -343,7 +344,7 @@ on the top's GDS (``make antenna-strict``, on |antenna_strict_run|), which
 counts a diode only where it sits on the net, reports ten markers at ratios
 of 200.7 to 215.8, none above the 220 that may stand against the limit of 200.
 
-.. |antenna_strict_run| replace:: noumea_dle-route-3 with ECO 2
+.. |antenna_strict_run| replace:: noumea_dle-route-3 with ECO 3
 
 Modes and scan
 ==============

@@ -873,6 +873,15 @@ late derate, the total is (2.0 + 2.3 + 0.14) x 1.05 = 4.66 ns. SRAM clocks
 may arrive early within the skew window to help the read access. ``pclk`` is
 not held to the 5.1 ns target.
 
+Skew is measured flat, from the earliest early arrival to the latest late
+arrival over every sink of both levels, so the two 5% derates alone take
+about a tenth of the insertion: some 0.35 ns at 3.5 ns. The rest of the
+window, about 0.35 ns, has to hold the partition's own tree and whatever
+the top leaves between its branches and the partitions. The top's timing ECO
+therefore walks the routed tree and delays each branch, in whole buffers,
+until its latest sink reaches the latest sink of all; a partition counts with
+its pin's arrival plus the latest clock tree path of its view.
+
 Test plan
 =========
 

@@ -205,6 +205,26 @@ and all three corners.
      - 0 (sign-off)
      - 37,423
      - 626,942
+   * - noumea_dle-route-3, ECO 3
+     - 8354beb
+     - third ECO, with the clock balance across the hierarchy; whole and release sign-off (PASS)
+     - +0.173
+     - 0.00
+     - +0.022 (func and shift, fast)
+     - 0
+     - 0 (sign-off)
+     - 37,468
+     - 628,916
+   * - dle_source tree trial
+     - 46c1ac7 with runs/dle_source-tree-trial.patch
+     - routed and whole sign-off (FAIL), not taken
+     - +0.653
+     - 0.00
+     - -0.004 (func, fast)
+     - 0
+     - 0 (sign-off)
+     - not read
+     - not read
 
 The records below give the cause and the fix behind each change.
 
@@ -221,3 +241,8 @@ The records below give the cause and the fix behind each change.
   whole sign-off.
 - noumea_dle-eco-2.rst: the second timing ECO (shift-mode hold, diodes on the
   partitions' output nets), the top's SIGNOFF PASS, and the own checks on it.
+- noumea_dle-eco-3.rst: the third timing ECO, which balances the clock tree
+  across the hierarchy, its SIGNOFF PASS, the own checks on it, and the flat
+  skew that is left.
+- dle_source-tree-trial.rst: a partition tree with leaf feeds past the SRAMs
+  and leaf buffers for branch flops, routed and signed off, not taken.
