@@ -50,7 +50,7 @@ Release 1.2 is tagged `v1.2` on the commit that records it. Both levels sign off
 - dle_source: `signoff run --release` gives SIGNOFF PASS (30 passed), dle_source-route-5 at dbf0a21; the partition has not changed since.
 - noumea_dle: noumea_dle-route-3 with ECO 3 (the ECO stage of 8354beb): `signoff run --release` gives SIGNOFF PASS (31 passed), and the whole run with `--record` gives SIGNOFF PASS (30 passed; `record` is not applicable in a run that records); runs/signoff.csv holds its figures.
 - Own scripts on the same databases: scan shift and four-state pass at both levels; the floorplan check passes at both levels; the flat IR and current-density maps pass; the strict antenna count passes (none above 220); the pad currents add up to the analysis' total; `make handoff` reads back every view (23 checks); flat timing passes setup, hold and insertion in both modes at slow and fast and fails skew at slow (0.849 ns against 0.7).
-- Each level's flow now runs only when the content of its inputs changes (stamps in build/LEVEL/stamps), so `make handoff` and the own checks no longer call the flow and no longer rewrite a signed-off GDS. A new user's run of this change (a clean clone of 46c1ac7, before ECO 3: `bash .ci/run`, `make signoff`, `make handoff` from an empty build/) had not ended when this note was written.
+- Each level's flow now runs only when the content of its inputs changes (stamps in build/LEVEL/stamps), so `make handoff` and the own checks no longer call the flow and no longer rewrite a signed-off GDS. A new user's run of this change, a clean clone of 46c1ac7 (before ECO 3, so its top is ECO 2's) outside the project's folder: `bash .ci/run` passed (651 s); `make signoff` from an empty build/ ran each level's flow once, gave SIGNOFF PASS for dle_source (28 passed) and noumea_dle (29 passed; the lock check is not applicable outside the project's folder), and its own checks then reported every flow and the partition's views kept; inside it `make handoff` read back 23 of 23 views, both sign-off input checks among them, and floorplan, scan shift, four-state, IR maps, pad currents and the self-tests passed, with flat skew failing at slow (1.063 ns, ECO 2's figure). Its strict antenna count and a separate `make handoff` after it had not ended when this note was written (4 h 17 min after the start of `make signoff`).
 
 ## Release 1.1
 
