@@ -37,7 +37,19 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 set leaf_reach [expr {$::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
 set moved_leaves 0
+set crossing_leaves 0
 set fed_leaves 0
+
+# A wire whose bounding box overlaps an SRAM is routed round the SRAM's end
+proc crosses_sram {srams x1 y1 x2 y2} {
+  foreach sram $srams {
+    if {min($x1, $x2) < [$sram xMax] && max($x1, $x2) > [$sram xMin] &&
+        min($y1, $y2) < [$sram yMax] && max($y1, $y2) > [$sram yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach pass {1 2} {
   set leaf_nets {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -87,30 +99,40 @@ foreach pass {1 2} {
     set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set box [$leaf getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {![dict get $leaf_nets $name] && $distance <= $leaf_reach} continue
-    foreach inst [concat [list $leaf] $dummies] {
-      if {[[$inst getMaster] isBlock]} continue
-      $inst setLocation $x $y
+    set input [$leaf findITerm A]
+    set move [expr {[dict get $leaf_nets $name] || $distance > $leaf_reach}]
+    if {!$move} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    incr moved_leaves
+    set crossing 0
+    if {[dict exists $feeds [$input getNet]]} {
+      lassign [dict get $feeds [$input getNet]] feed_x feed_y
+      set crossing [crosses_sram $srams $x $y $feed_x $feed_y]
+    }
+    if {!$move && !$crossing} continue
+    if {$move} {
+      foreach inst [concat [list $leaf] $dummies] {
+        if {[[$inst getMaster] isBlock]} continue
+        $inst setLocation $x $y
+      }
+      incr moved_leaves
+    } else {
+      incr crossing_leaves
+    }
 
     # Feed it from the nearest buffer of the level above that reaches it past the SRAMs
-    set input [$leaf findITerm A]
     if {![dict exists $feeds [$input getNet]]} continue
     set best [$input getNet]
     set best_distance inf
+    if {!$move} {
+      set best_distance [expr {2 * (abs($feed_x - $x) + abs($feed_y - $y))}]
+    }
     dict for {feed place} $feeds {
       lassign $place feed_x feed_y loads
       if {$loads >= 8 && $feed ne [$input getNet]} continue
-      set crossed 0
-      foreach sram $srams {
-        if {min($x, $feed_x) < [$sram xMax] && max($x, $feed_x) > [$sram xMin] &&
-            min($y, $feed_y) < [$sram yMax] && max($y, $feed_y) > [$sram yMin]} {
-          set crossed 1
-        }
-      }
       set reach [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-      if {!$crossed && $reach < $best_distance} {
+      if {![crosses_sram $srams $x $y $feed_x $feed_y] && $reach < $best_distance} {
         set best $feed
         set best_distance $reach
       }
@@ -126,7 +148,56 @@ foreach pass {1 2} {
   }
   estimate_parasitics -placement
 }
-puts "dle_source: $moved_leaves clock leaf buffers moved to their sinks, $fed_leaves of them fed from a nearer buffer"
+puts "dle_source: $moved_leaves clock leaf buffers moved to their sinks, $crossing_leaves left in place with a feed across an SRAM, $fed_leaves of them fed from a nearer buffer"
+
+# Give flops on a branch net a leaf buffer of their own
+# The tree builder hangs a few flops on the nets of the level above the leaves, and those take
+# their clock one buffer early, about 0.12 ns before the rest at the slow corner. Each such group
+# gets a buffer of the leaves' master at the centre of its pins. The SRAMs keep their own short
+# tree, whose long wires to the clock pins bring them in after the flops once routed.
+set leaf_master [[sta::sta_to_db_inst [lindex [get_cells clkbuf_leaf_*] 0]] getMaster]
+set register_iterms [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    dict set register_iterms $iterm 1
+  }
+}
+set branch_groups 0
+set branch_flops 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || [string match clknet_leaf_* [$net getName]]} continue
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $register_iterms $iterm]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops] == 0} continue
+  set x 0
+  set y 0
+  foreach iterm $flops {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set name clkbuf_branch_${branch_groups}_clk_regs
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clknet_branch_${branch_groups}_clk_regs]
+  $leaf_net setSigType CLOCK
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf_net
+  incr branch_groups
+  incr branch_flops [llength $flops]
+}
+estimate_parasitics -placement
+puts "dle_source: $branch_flops flops on branch nets given $branch_groups leaf buffers"
 
 # Repair slew and capacitance with the margins of placement, then setup at the slow corner
 # and hold at the fast one
