@@ -132,7 +132,7 @@ check-floorplan-top: noumea_dle-place
 	  CHECK_DB=$(NOUMEA_DLE_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
 
 # Gate netlist simulations, on the final netlists unless other stages are named
-SIM_SOURCE_NETLIST ?= $(DLE_SOURCE_RESULTS)/6_final.v
+SIM_SOURCE_NETLIST ?= $(DLE_SOURCE_SIGNED)/6_final.v
 SIM_TOP_NETLIST ?= $(NOUMEA_DLE_SIGNED)/6_final.v
 SCAN_TOOL ?= verilator
 NETLIST_SIM = PDK_ROOT=$(PDK_ROOT) scripts/netlist_sim.sh
@@ -149,16 +149,16 @@ netlist:
 # Shift patterns through every scan chain
 scan-shift: scan-shift-source scan-shift-top
 
-scan-shift-source: dle_source-final
+scan-shift-source: dle_source-eco
 	SIM_TOOL=$(SCAN_TOOL) SIM_BENCH=scan_shift SIM_LEVEL=dle_source SIM_NETLIST=$(SIM_SOURCE_NETLIST) \
 	  SIM_OUT=build/scan_sim/dle_source $(NETLIST_SIM)
 
-scan-shift-top: noumea_dle-final dle_source-final
+scan-shift-top: noumea_dle-final dle_source-eco
 	SIM_TOOL=$(SCAN_TOOL) SIM_BENCH=scan_shift SIM_LEVEL=noumea_dle SIM_NETLIST=$(SIM_TOP_NETLIST) \
 	  SIM_SOURCE_NETLIST=$(SIM_SOURCE_NETLIST) SIM_OUT=build/scan_sim/noumea_dle $(NETLIST_SIM)
 
 # Show that the scan simulation fails on a cut chain, on flops reset from a chain flop and on a missing netlist
-scan-shift-selftest: dle_source-final
+scan-shift-selftest: dle_source-eco
 	mkdir -p $(SCAN_SELFTEST)
 	sed "s/\.SCD(scan_in_drive_2)/.SCD(1'b0)/" $(SIM_SOURCE_NETLIST) > $(SCAN_SELFTEST)/cut_chain.v
 	grep -q "SCD(1'b0)" $(SCAN_SELFTEST)/cut_chain.v
@@ -178,16 +178,16 @@ scan-shift-selftest: dle_source-final
 # Run from power-up through both resets and check that no control output is unknown
 four-state: four-state-source four-state-top
 
-four-state-source: dle_source-final
+four-state-source: dle_source-eco
 	SIM_BENCH=four_state SIM_LEVEL=dle_source SIM_NETLIST=$(SIM_SOURCE_NETLIST) \
 	  SIM_OUT=build/four_state/dle_source $(NETLIST_SIM)
 
-four-state-top: noumea_dle-final dle_source-final
+four-state-top: noumea_dle-final dle_source-eco
 	SIM_BENCH=four_state SIM_LEVEL=noumea_dle SIM_NETLIST=$(SIM_TOP_NETLIST) \
 	  SIM_SOURCE_NETLIST=$(SIM_SOURCE_NETLIST) SIM_OUT=build/four_state/noumea_dle $(NETLIST_SIM)
 
 # Show that the four-state simulation fails without a reset and on a time-out
-four-state-selftest: dle_source-final
+four-state-selftest: dle_source-eco
 	mkdir -p $(FOUR_STATE_SELFTEST)
 	sed "s/\.A(rst_n)/.A(1'b1)/" $(SIM_SOURCE_NETLIST) > $(FOUR_STATE_SELFTEST)/no_reset.v
 	grep -q "A(1'b1)" $(FOUR_STATE_SELFTEST)/no_reset.v
@@ -200,7 +200,7 @@ four-state-selftest: dle_source-final
 	@echo "four-state-selftest: the simulation failed on the broken netlist and the time-out, as it must"
 
 # Show that the top's scan simulation fails when test_mode no longer bypasses the reset flops
-scan-shift-top-selftest: noumea_dle-final dle_source-final
+scan-shift-top-selftest: noumea_dle-final dle_source-eco
 	mkdir -p $(SCAN_SELFTEST)
 	sed "s/\.A(test_mode)/.A(1'b0)/" $(SIM_TOP_NETLIST) > $(SCAN_SELFTEST)/no_bypass.v
 	grep -q "A(1'b0)" $(SCAN_SELFTEST)/no_bypass.v
@@ -237,7 +237,7 @@ flat_runs = @status=0; for corner in slow fast; do \
   done; exit $$status
 
 # Write each level's netlist with its antenna diodes, and extract its wires
-$(FLAT_TIMING)/dle_source.v $(FLAT_TIMING)/dle_source.spef &: $(DLE_SOURCE_RESULTS)/6_final.odb scripts/timing_netlist.tcl
+$(FLAT_TIMING)/dle_source.v $(FLAT_TIMING)/dle_source.spef &: $(DLE_SOURCE_SIGNED)/6_final.odb scripts/timing_netlist.tcl
 	mkdir -p $(FLAT_TIMING)
 	TIMING_NETLIST_DB=$< TIMING_NETLIST=$(FLAT_TIMING)/dle_source.v TIMING_SPEF=$(FLAT_TIMING)/dle_source.spef \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/timing_netlist.tcl
@@ -285,7 +285,7 @@ NOUMEA_DLE_IR_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p
 	$(CURDIR)/build/dle_source/abstract_final/dle_source_typ.lib
 IR_TOP_DB ?= $(NOUMEA_DLE_SIGNED)/6_final.odb
 IR_TOP_POWER ?= build/signoff/noumea_dle/power/instances.tsv
-IR_SOURCE_DB ?= $(DLE_SOURCE_RESULTS)/6_final.odb
+IR_SOURCE_DB ?= $(DLE_SOURCE_SIGNED)/6_final.odb
 IR_SOURCE_POWER ?= build/signoff/dle_source/power/instances.tsv
 IR_TOP = IR_LEVEL=top IR_DB=$(IR_TOP_DB) IR_PARTITION_FIGURES=$(IR_MAPS_DIR)/dle_source/figures.txt \
 	IR_POWER=$(IR_TOP_POWER) IR_LIBS="$(NOUMEA_DLE_IR_LIBS)"
@@ -314,7 +314,7 @@ grid-rebuild:
 .PHONY: ir-maps ir-maps-source ir-maps-top ir-maps-flat ir-maps-selftest
 ir-maps: ir-maps-source ir-maps-top ir-maps-flat
 
-ir-maps-source: dle_source-final
+ir-maps-source: dle_source-eco
 	mkdir -p $(IR_MAPS_DIR)
 	set -o pipefail; IR_LEVEL=partition IR_DB=$(IR_SOURCE_DB) IR_OUT=$(IR_MAPS_DIR)/dle_source \
 	  IR_POWER=$(IR_SOURCE_POWER) IR_LIBS="$(DLE_SOURCE_IR_LIBS)" \
@@ -324,13 +324,13 @@ ir-maps-top: ir-maps-source noumea_dle-final
 	set -o pipefail; $(IR_TOP) IR_OUT=$(IR_MAPS_DIR)/noumea_dle $(IR_MAPS) 2>&1 | tee $(IR_MAPS_DIR)/noumea_dle.log
 
 # Judge drop and current density on the top with each partition's whole grid and cells in place
-ir-maps-flat: dle_source-final noumea_dle-final
+ir-maps-flat: dle_source-eco noumea_dle-final
 	mkdir -p $(IR_MAPS_DIR)
 	@$(call ir_flat_runs,$(IR_MAPS_DIR)/flat)
 
 # Show that the maps fail on a source that lies on no landing pad, on a partition that the top
 # does not feed and on a current-density limit that no grid meets
-ir-maps-selftest: ir-maps-source dle_source-final noumea_dle-final
+ir-maps-selftest: ir-maps-source dle_source-eco noumea_dle-final
 	mkdir -p $(IR_MAPS_DIR)
 	printf 'VDD 2440.32 1220.16 60\nVSS 2440.32 1220.16 60\n' > $(IR_MAPS_DIR)/bad_sources.txt
 	! $(IR_TOP) IR_OUT=$(IR_MAPS_DIR)/selftest IR_SOURCES=$(IR_MAPS_DIR)/bad_sources.txt \
@@ -376,7 +376,7 @@ HANDOFF ?= build/handoff
 HANDOFF_SOURCE_VIEWS ?= $(DLE_SOURCE_BUILD)/abstract_final
 HANDOFF_SOURCE_SIGNOFF ?= build/signoff/dle_source
 HANDOFF_TOP_SIGNOFF ?= build/signoff/noumea_dle
-HANDOFF_SOURCE_ODB = $(DLE_SOURCE_RESULTS)/6_final.odb
+HANDOFF_SOURCE_ODB = $(DLE_SOURCE_SIGNED)/6_final.odb
 HANDOFF_TOP_ODB = $(NOUMEA_DLE_SIGNED)/6_final.odb
 HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 HANDOFF_CORNERS = slow typ fast
@@ -427,7 +427,7 @@ handoff-views: dle_source-final-views-current noumea_dle-final
 
 	# Layouts, the top's with the four partitions merged
 	$(HANDOFF_STEP) noumea_dle/noumea_dle.gds -- cp $(NOUMEA_DLE_SIGNED)/6_final.gds $(HANDOFF)/noumea_dle/noumea_dle.gds
-	$(HANDOFF_STEP) dle_source/dle_source.gds -- cp $(DLE_SOURCE_RESULTS)/6_final.gds $(HANDOFF)/dle_source/dle_source.gds
+	$(HANDOFF_STEP) dle_source/dle_source.gds -- cp $(DLE_SOURCE_SIGNED)/6_final.gds $(HANDOFF)/dle_source/dle_source.gds
 
 	# Abstracts with antenna figures
 	$(HANDOFF_STEP) noumea_dle/noumea_dle.lef -- env HANDOFF_ODB=$(HANDOFF_TOP_ODB) \

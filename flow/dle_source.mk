@@ -9,10 +9,13 @@ DLE_SOURCE_ORFS = $(FLOW_MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Flow inputs, judged by content
 # Scripts that only read the finished database are left out, so that editing them reruns no flow.
 DLE_SOURCE_STAMPS = $(DLE_SOURCE_BUILD)/stamps
-DLE_SOURCE_AFTER_FLOW = views.tcl abstract_antenna.tcl check_abstract.py review.tcl picture.tcl
+DLE_SOURCE_AFTER_FLOW = eco.tcl views.tcl abstract_antenna.tcl check_abstract.py review.tcl picture.tcl
 DLE_SOURCE_INPUTS = rtl constraints \
 	$(filter-out $(addprefix flow/dle_source/,$(DLE_SOURCE_AFTER_FLOW)),$(wildcard flow/dle_source/*))
 DLE_SOURCE_FINAL = $(DLE_SOURCE_RESULTS)/6_final.odb $(DLE_SOURCE_RESULTS)/6_final.gds
+
+# The ECO writes the signed-off partition as the eco variant of the flow
+DLE_SOURCE_SIGNED := $(DLE_SOURCE_BUILD)/results/ihp-sg13g2/dle_source/eco
 
 .PHONY: dle_source-synth dle_source-floorplan dle_source-place
 
@@ -36,6 +39,30 @@ dle_source-route: dle_source-cts
 
 dle_source-final:
 	@$(call stamped_flow,dle_source,final,$(DLE_SOURCE_STAMPS),$(DLE_SOURCE_INPUTS),$(DLE_SOURCE_FINAL),$(DLE_SOURCE_ORFS) finish,$(DLE_SOURCE_INPUTS))
+
+# Timing and slew ECO on the routed partition
+# Sign-off's extraction of the routed partition (variant base) feeds the repair, which writes
+# the eco variant; the partition's whole sign-off then reads that. The stage runs only when the
+# routed partition, the ECO script or the constraints changed since its last complete run.
+DLE_SOURCE_ECO_SIGNOFF = $(CURDIR)/build/signoff/dle_source.eco
+DLE_SOURCE_ECO_INPUTS = $(DLE_SOURCE_FINAL) flow/dle_source/eco.tcl constraints/dle_source_func.sdc
+DLE_SOURCE_SIGNED_FILES = $(addprefix $(DLE_SOURCE_SIGNED)/,6_final.odb 6_final.gds 6_final.v)
+
+.PHONY: dle_source-eco
+dle_source-eco: dle_source-final
+	@hash=$$($(INPUT_STAMP) $(DLE_SOURCE_ECO_INPUTS)) || exit 1; \
+	if [ "$$(cat $(DLE_SOURCE_STAMPS)/eco.sha256 2>/dev/null)" = "$$hash" ] && ls $(DLE_SOURCE_SIGNED_FILES) > /dev/null 2>&1; then \
+	  echo "dle_source: ECO inputs unchanged since its last complete run, signed-off database kept"; \
+	else \
+	  set -x; rm -rf $(DLE_SOURCE_SIGNED) $(DLE_SOURCE_ECO_SIGNOFF) $(DLE_SOURCE_STAMPS)/eco.sha256 \
+	    $(DLE_SOURCE_BUILD)/logs/ihp-sg13g2/dle_source/eco $(DLE_SOURCE_BUILD)/reports/ihp-sg13g2/dle_source/eco && \
+	  $(SIGNOFF) run signoff/dle_source.toml -D variant=base -j $(THREADS) --only parasitics \
+	    --out $(DLE_SOURCE_ECO_SIGNOFF)/before && \
+	  ECO_SOURCE=$(DLE_SOURCE_RESULTS) ECO_PARASITICS=$(DLE_SOURCE_ECO_SIGNOFF)/before/parasitics \
+	    $(DLE_SOURCE_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/dle_source/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  { [ ! -f $(DLE_SOURCE_SIGNED)/6_1_fill.odb ] || $(DLE_SOURCE_ORFS) FLOW_VARIANT=eco do-6_report do-gds; } && \
+	  ls $(DLE_SOURCE_SIGNED_FILES) && echo $$hash > $(DLE_SOURCE_STAMPS)/eco.sha256; \
+	fi
 
 # Liberty by corner, one corner a session
 DLE_SOURCE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -78,7 +105,7 @@ DLE_SOURCE_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef 
 DLE_SOURCE_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: dle_source-parasitics
-dle_source-parasitics: dle_source-final
+dle_source-parasitics: dle_source-eco
 	$(SIGNOFF) run signoff/dle_source.toml -j $(THREADS) --only parasitics --out $(DLE_SOURCE_PARASITICS)
 	ls $(DLE_SOURCE_PARASITICS)/parasitics/{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef
 
@@ -92,7 +119,7 @@ dle_source_final_view = (for corner in slow typ fast; do \
 	    fast) libs="$(DLE_SOURCE_FAST_LIBS)"; spef=fast_1p32V_m40C ;; \
 	  esac; \
 	  $(DLE_SOURCE_TOOL_ENV) DLE_VIEW_CORNER=$$corner DLE_VIEW_LIBS="$$libs" \
-	  DLE_VIEW_ODB=$(DLE_SOURCE_RESULTS)/6_final.odb DLE_VIEW_DIR=$(DLE_SOURCE_BUILD)/abstract_final \
+	  DLE_VIEW_ODB=$(DLE_SOURCE_SIGNED)/6_final.odb DLE_VIEW_DIR=$(DLE_SOURCE_BUILD)/abstract_final \
 	  DLE_VIEW_SPEF=$(DLE_SOURCE_PARASITICS)/parasitics/$$spef.spef DLE_VIEW_CELL_LEFS="$(DLE_SOURCE_CELL_LEFS)" \
 	  DLE_VIEW_SIGNOFF_REPORT=$(CURDIR)/build/signoff/dle_source/report.json $(1) \
 	  openroad -no_init -threads 4 -exit flow/dle_source/views.tcl > $(2)_$$corner.log 2>&1; \
@@ -100,7 +127,7 @@ dle_source_final_view = (for corner in slow typ fast; do \
 	done)
 
 # Inputs and results of the routed partition's views
-DLE_SOURCE_VIEW_INPUTS = $(DLE_SOURCE_RESULTS)/6_final.odb \
+DLE_SOURCE_VIEW_INPUTS = $(DLE_SOURCE_SIGNED)/6_final.odb \
 	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(DLE_SOURCE_PARASITICS)/parasitics/$(corner).spef) \
 	flow/dle_source/views.tcl flow/dle_source/abstract_antenna.tcl constraints/dle_source_func.sdc
 DLE_SOURCE_FINAL_VIEWS = $(addprefix $(DLE_SOURCE_BUILD)/abstract_final/, \
@@ -117,7 +144,7 @@ dle_source-final-views: dle_source-parasitics
 
 # Make the views only when their inputs changed since they were written
 # Readers of the views use this target, so that they start no extraction on a signed-off partition.
-dle_source-final-views-current: dle_source-final
+dle_source-final-views-current: dle_source-eco
 	@if [ "$$(cat $(DLE_SOURCE_STAMPS)/views.sha256 2>/dev/null)" = "$$($(INPUT_STAMP) $(DLE_SOURCE_VIEW_INPUTS) 2>/dev/null)" ] \
 	  && ls $(DLE_SOURCE_FINAL_VIEWS) > /dev/null 2>&1; then \
 	  echo "dle_source: view inputs unchanged since the views were written, views kept"; \
@@ -145,7 +172,7 @@ dle_source-final-views-selftest:
 
 # Picture of the routed partition
 .PHONY: dle_source-picture
-dle_source-picture: dle_source-final
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(DLE_SOURCE_RESULTS)/6_final.odb \
+dle_source-picture: dle_source-eco
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(DLE_SOURCE_SIGNED)/6_final.odb \
 	PICTURE_FILE=$(DLE_SOURCE_BUILD)/dle_source_routed.png \
 	openroad -no_init -threads 4 -exit flow/dle_source/picture.tcl > $(DLE_SOURCE_BUILD)/picture.log 2>&1

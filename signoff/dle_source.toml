@@ -2,11 +2,15 @@
 include = "signoff/dle_source.limits.toml"
 design = "designs/dle_source.json"
 
+# Flow variant that sign-off reads: the ECO's result, or the routed partition before it
+[vars]
+variant = "eco"
+
 # Flow results
 [files]
 synth = "build/dle_source/results/ihp-sg13g2/dle_source/base/1_2_yosys.v"
-odb = "build/dle_source/results/ihp-sg13g2/dle_source/base/6_final.odb"
-gds = "build/dle_source/results/ihp-sg13g2/dle_source/base/6_final.gds"
+odb = "build/dle_source/results/ihp-sg13g2/dle_source/$variant/6_final.odb"
+gds = "build/dle_source/results/ihp-sg13g2/dle_source/$variant/6_final.gds"
 
 # Ring buffer banks
 [[macro]]

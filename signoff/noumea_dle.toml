@@ -48,7 +48,7 @@ sdc = ["constraints/noumea_dle_shift.sdc"]
 [[macro]]
 name = "dle_source"
 lef = "build/dle_source/abstract_final/dle_source.lef"
-gds = "build/dle_source/results/ihp-sg13g2/dle_source/base/6_final.gds"
+gds = "build/dle_source/results/ihp-sg13g2/dle_source/eco/6_final.gds"
 lib = { slow = "build/dle_source/abstract_final/dle_source_slow.lib", typical = "build/dle_source/abstract_final/dle_source_typ.lib", fast = "build/dle_source/abstract_final/dle_source_fast.lib" }
 
 # Scan

@@ -27,7 +27,7 @@ ifneq ($(wildcard $(PARTITION_ABSTRACT)/dle_source.lef),)
   PARTITION_SLOW_LIB = $(firstword $(wildcard $(PARTITION_ABSTRACT)/*slow*.lib))
   PARTITION_FAST_LIB = $(firstword $(wildcard $(PARTITION_ABSTRACT)/*fast*.lib))
   PARTITION_TYP_LIB = $(firstword $(wildcard $(PARTITION_ABSTRACT)/*typ*.lib))
-  export PARTITION_GDS = $(wildcard $(DLE_ROOT)/build/dle_source/results/ihp-sg13g2/dle_source/base/6_final.gds)
+  export PARTITION_GDS = $(wildcard $(DLE_ROOT)/build/dle_source/results/ihp-sg13g2/dle_source/eco/6_final.gds)
 else
   PARTITION_LEF = $(TOP_BUILD)/placeholder/dle_source.lef
   PARTITION_SLOW_LIB = $(TOP_BUILD)/placeholder/dle_source_slow.lib
