@@ -539,19 +539,32 @@ noumea_dle_eco_check = status=0; \
   grep -h "noumea_dle eco check" $(NOUMEA_DLE_BUILD)/logs/ihp-sg13g2/noumea_dle/eco/6_eco_check_$(2)_*.log; \
   exit $$status
 
+# A round that leaves a shift-mode hold miss which met before (the clock balance can delay a
+# reset synchroniser's clock, whose reset pin the func mode does not time for hold) is followed
+# by another round on its result, which reads that round's misses; at most three rounds.
+NOUMEA_DLE_ECO_ROUNDS = 3
 .PHONY: noumea_dle-eco
 noumea_dle-eco: noumea_dle-final
 	rm -rf $(NOUMEA_DLE_ECO) $(NOUMEA_DLE_ECO_SIGNOFF) $(NOUMEA_DLE_BUILD)/logs/ihp-sg13g2/noumea_dle/eco
 	$(SIGNOFF) run signoff/noumea_dle.toml -D variant=base -j $(THREADS) --only parasitics \
 	  --out $(NOUMEA_DLE_ECO_SIGNOFF)/before
 	@$(call noumea_dle_eco_check,$(NOUMEA_DLE_RESULTS),before,)
-	ECO_SOURCE=$(NOUMEA_DLE_RESULTS) ECO_PARASITICS=$(NOUMEA_DLE_ECO_SIGNOFF)/before/parasitics \
-	  ECO_SHIFT_MISSES="$(foreach corner,slow typ fast,$(NOUMEA_DLE_ECO_SIGNOFF)/before_shift_$(corner).txt)" \
-	  $(call noumea_dle_eco_run,eco,6_0_eco)
-	if [ -f $(NOUMEA_DLE_ECO)/6_1_fill.odb ]; then $(NOUMEA_DLE_ORFS) FLOW_VARIANT=eco do-6_report do-gds; fi
-	$(SIGNOFF) run signoff/noumea_dle.toml -D variant=eco -j $(THREADS) --only parasitics \
-	  --out $(NOUMEA_DLE_ECO_SIGNOFF)/after
-	@$(call noumea_dle_eco_check,$(NOUMEA_DLE_ECO),after,ECO_CHECK_BEFORE=$(NOUMEA_DLE_ECO_SIGNOFF)/before_$${mode}_$$corner.txt)
+	@source=$(NOUMEA_DLE_RESULTS); last=before; \
+	for round in $$(seq 1 $(NOUMEA_DLE_ECO_ROUNDS)); do \
+	  echo "noumea_dle eco: round $$round on $$source"; \
+	  ECO_ROUND=$$round ECO_SOURCE=$$source ECO_PARASITICS=$(NOUMEA_DLE_ECO_SIGNOFF)/$$last/parasitics \
+	    ECO_SHIFT_MISSES="$$(for corner in slow typ fast; do echo $(NOUMEA_DLE_ECO_SIGNOFF)/$${last}_shift_$$corner.txt; done)" \
+	    $(call noumea_dle_eco_run,eco,6_0_eco_$$round) || exit 1; \
+	  if [ -f $(NOUMEA_DLE_ECO)/6_1_fill.odb ]; then $(NOUMEA_DLE_ORFS) FLOW_VARIANT=eco do-6_report do-gds || exit 1; fi; \
+	  last=round$$round; \
+	  $(SIGNOFF) run signoff/noumea_dle.toml -D variant=eco -j $(THREADS) --only parasitics \
+	    --out $(NOUMEA_DLE_ECO_SIGNOFF)/$$last || exit 1; \
+	  if ($(call noumea_dle_eco_check,$(NOUMEA_DLE_ECO),$${last},ECO_CHECK_BEFORE=$(NOUMEA_DLE_ECO_SIGNOFF)/before_$${mode}_$$corner.txt)); then \
+	    echo "noumea_dle eco: round $$round leaves no timing worse than before the ECO"; exit 0; \
+	  fi; \
+	  source=$(NOUMEA_DLE_ECO); \
+	done; \
+	echo "noumea_dle eco: FAIL, timing still worse than before the ECO after $(NOUMEA_DLE_ECO_ROUNDS) rounds"; exit 1
 
 # Small copies of the layout pictures and flat maps, for runs/
 .PHONY: runs-pictures

@@ -53,8 +53,11 @@ proc corner_slacks {label} {
 set before [corner_slacks before]
 
 # Start the record of the ECO
-set record [open $::env(REPORTS_DIR)/6_eco.rpt w]
-puts $record "Timing ECO on [file normalize $::env(ECO_SOURCE)/6_final.odb]"
+# A later round of the stage starts from the result of the round before, in the same folder.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set in_place [expr {[file normalize $::env(ECO_SOURCE)] eq [file normalize $::env(RESULTS_DIR)]}]
+set record [open $::env(REPORTS_DIR)/6_eco_$round.rpt w]
+puts $record "Timing ECO, round $round, on [file normalize $::env(ECO_SOURCE)/6_final.odb]"
 puts $record "Parasitics from [file normalize $::env(ECO_PARASITICS)]"
 
 # Read the shift mode's hold misses, found before the ECO in sessions of their own
@@ -198,8 +201,10 @@ foreach site $diode_sites {
 }
 set clock_buffers_needed [dict size $clock_steps]
 if {$misses == 0 && $diodes_needed == 0 && $clock_buffers_needed == 0} {
-  foreach view [glob $::env(ECO_SOURCE)/6_final.*] {
-    file copy -force $view $::env(RESULTS_DIR)
+  if {!$in_place} {
+    foreach view [glob $::env(ECO_SOURCE)/6_final.*] {
+      file copy -force $view $::env(RESULTS_DIR)
+    }
   }
   puts $record "No change: setup and hold meet at every corner."
   dict for {corner slacks} $before {
@@ -452,8 +457,10 @@ foreach inst [$block getInsts] {
 
 # Write the result as the fill stage of the ECO variant
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+if {!$in_place} {
+  file copy -force $::env(ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+}
 
 puts $record "$cell_count cells added, $resized resized, [dict size $touched] nets routed again"
 dict for {master count} $added_masters {
