@@ -6,8 +6,8 @@ The plan of Noumea-DLE was reviewed against the requirements before any
 design work, by working concrete cases through it. Every fault that could be
 shown with a failing case is listed below with its fix, and the fixes are part
 of *Noumea-DLE specification*. Rows R1 to R13 come from the first review of
-the plan, and rows C1 to C5 are the cases of the second review. Rows D1 and
-D2 come from the review of the changes that the first layouts called for.
+the plan, and rows C1 to C5 are the cases of the second review. Rows D1 to
+D3 come from the review of the changes that the layouts called for.
 
 Each row names the test that covers it. A test named ``workload``,
 ``latency``, ``phase``, ``ramps``, ``fullscale``, ``epoch``, ``registers``,
@@ -221,6 +221,20 @@ Findings
        only after a whole four-phase handshake, and a tick can load only
        after a later commit write, so no port sees the extra cycle.
      - ``registers`` and ``epoch`` with unchanged figures
+   * - D3
+     - The partition's tree spread its flops over 0.42 ns at slow: leaf
+       buffers fed across an SRAM took a wire that the router leads round
+       the SRAM's end, and flops on branch nets took their clock one buffer
+       early. With the two 5% derates on 3.5 ns of insertion, the flat skew
+       was 0.849 ns against 0.7 ns after the top's own balance.
+     - medium
+     - Each leaf whose feed crosses an SRAM is fed from a buffer whose wire
+       crosses none, and flops on branch nets get their own leaf buffer. The
+       few SRAM input nets that then miss hold or slew on the routed
+       extraction are repaired by a scripted ECO stage on the routed
+       partition.
+     - flat skew check at every corner (0.634 ns at slow on
+       noumea_dle-route-4), and the partition's sign-off
    * - G1
      - The two south bars of a tap pair cannot overlap in x. At the 30% tap
        (x = 1,464 um, inside ``u_source1``) one bar would lie south of the

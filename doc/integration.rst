@@ -217,28 +217,28 @@ The figures come from the top's sign-off of |clock_run|, with a
 ``clk`` sink of the block the flat timing of |flat_run| gives an insertion of
 at most |flat_slow_insertion| at slow and |flat_fast_insertion| at fast, with a
 spread of |flat_slow_skew| at slow and |flat_fast_skew| at fast, from the earliest
-early arrival to the latest late one, so with both 5% derates in it. The spread at
-slow is over the 0.7 ns target and is an open item of the block. The top's
-timing ECO balances its tree against the partitions, so that the latest sink
-under every branch comes within one buffer of the latest of all; what is left
-is each partition's own tree, which spreads its flops over 0.38 ns, and the
-two derates on about 3.5 ns of insertion, which add about 0.35 ns. Each level's sign-off measures its
-own registers only and passes.
+early arrival to the latest late one, so with both 5% derates in it; both
+meet the 0.7 ns target. The top's timing ECO balances its tree against the
+partitions, so that the latest sink under every branch comes within one
+buffer of the latest of all; each partition's own tree holds its flops and
+SRAMs within about 0.18 ns of each other at slow, and the two derates on
+about 3.5 ns of insertion add about 0.35 ns. Each level's sign-off measures
+its own registers only and passes.
 
-.. |clock_run| replace:: noumea_dle-route-3 with ECO 3
-.. |clk_slow_arrival| replace:: 3.530 ns
-.. |clk_slow_skew| replace:: 0.175 ns
-.. |clk_fast_arrival| replace:: 1.556 ns
+.. |clock_run| replace:: noumea_dle-route-4 with its ECO
+.. |clk_slow_arrival| replace:: 3.410 ns
+.. |clk_slow_skew| replace:: 0.159 ns
+.. |clk_fast_arrival| replace:: 1.498 ns
 .. |clk_fast_skew| replace:: 0.075 ns
 .. |pclk_slow_arrival| replace:: 0.642 ns
-.. |pclk_slow_skew| replace:: 0.009 ns
-.. |pclk_fast_arrival| replace:: 0.270 ns
-.. |pclk_fast_skew| replace:: 0.003 ns
-.. |flat_run| replace:: noumea_dle-route-3 with ECO 3
-.. |flat_slow_insertion| replace:: 3.760 ns
-.. |flat_fast_insertion| replace:: 1.851 ns
-.. |flat_slow_skew| replace:: 0.849 ns
-.. |flat_fast_skew| replace:: 0.494 ns
+.. |pclk_slow_skew| replace:: 0.005 ns
+.. |pclk_fast_arrival| replace:: 0.271 ns
+.. |pclk_fast_skew| replace:: 0.004 ns
+.. |flat_run| replace:: noumea_dle-route-4 with its ECO
+.. |flat_slow_insertion| replace:: 3.629 ns
+.. |flat_fast_insertion| replace:: 1.732 ns
+.. |flat_slow_skew| replace:: 0.634 ns
+.. |flat_fast_skew| replace:: 0.351 ns
 
 ``pclk`` is asynchronous to ``clk`` and is not held to the insertion target.
 Every path between the two clocks is bounded to 8.5 ns in the block's
@@ -264,25 +264,26 @@ gives each pad's rectangle and the current that it carries.
 ======= ==================== ==================== ========== ===========
 pad     x (um)               y (um)               mA         mA x 1.25
 ======= ==================== ==================== ========== ===========
-VDD_N10 423.06 to 483.06     2,354.32 to 2,440.32 88.3       110.4
-VSS_N10 493.06 to 553.06     2,260.32 to 2,346.32 91.6       114.5
-VDD_N50 2,375.32 to 2,435.32 2,354.32 to 2,440.32 85.3       106.6
-VSS_N50 2,445.32 to 2,505.32 2,260.32 to 2,346.32 94.9       118.7
-VDD_N90 4,327.58 to 4,387.58 2,354.32 to 2,440.32 88.4       110.5
-VSS_N90 4,397.58 to 4,457.58 2,260.32 to 2,346.32 88.5       110.6
-VDD_S30 1,399.19 to 1,459.19 0.00 to 86.00        57.6       72.0
-VSS_S30 1,469.19 to 1,529.19 0.00 to 86.00        57.8       72.3
-VDD_S70 3,351.45 to 3,411.45 0.00 to 86.00        63.5       79.4
-VSS_S70 3,421.45 to 3,481.45 0.00 to 86.00        50.3       62.8
+VDD_N10 423.06 to 483.06     2,354.32 to 2,440.32 89.0       111.2
+VSS_N10 493.06 to 553.06     2,260.32 to 2,346.32 92.3       115.3
+VDD_N50 2,375.32 to 2,435.32 2,354.32 to 2,440.32 85.9       107.4
+VSS_N50 2,445.32 to 2,505.32 2,260.32 to 2,346.32 95.7       119.6
+VDD_N90 4,327.58 to 4,387.58 2,354.32 to 2,440.32 89.1       111.4
+VSS_N90 4,397.58 to 4,457.58 2,260.32 to 2,346.32 89.3       111.6
+VDD_S30 1,399.19 to 1,459.19 0.00 to 86.00        58.1       72.6
+VSS_S30 1,469.19 to 1,529.19 0.00 to 86.00        58.3       72.9
+VDD_S70 3,351.45 to 3,411.45 0.00 to 86.00        64.1       80.1
+VSS_S70 3,421.45 to 3,481.45 0.00 to 86.00        50.7       63.4
 ======= ==================== ==================== ========== ===========
 
 The currents are those of the top's sign-off analysis of |pad_run| at the
-sustained workload (459.7 mW), printed by ``make handoff-pad-currents``, which
-checks that each net's five pads carry the analysis' whole 383.1 mA within 1%.
+sustained workload (463.0 mW), printed by ``make handoff-pad-currents``, which
+checks that each net's five pads carry the analysis' whole 385.8 mA within 1%
+(386.2 mA on VDD, 386.3 mA on VSS).
 They rest on the sign-off's typical-corner power of one bench workload and are
 estimates of the chip's current.
 
-.. |pad_run| replace:: noumea_dle-route-3 with ECO 3
+.. |pad_run| replace:: noumea_dle-route-4 with its ECO
 
 The x positions of the pads are fixed by the tap positions. Take the pad
 rectangles from the abstract of the release that you integrate.
@@ -295,8 +296,8 @@ obstruction, so you can route TopMetal2 anywhere over it. TopMetal1 is
 obstructed everywhere except on the ten pads, and you must land TopVia2 on
 the pads alone. Each pad must take its current at 1.25 times the workload
 within 70% of the technology's DC limits. Size every pad for the busiest
-one, VSS_N50 at 118.4 mA. At 10 mA a TopVia2 cut and 16 mA/um of TopMetal2
-this needs at least 17 TopVia2 cuts on each pad and at least 10.6 um of
+one, VSS_N50 at 119.6 mA. At 10 mA a TopVia2 cut and 16 mA/um of TopMetal2
+this needs at least 18 TopVia2 cuts on each pad and at least 10.7 um of
 TopMetal2 width into it. Both nets must reach every pad. A pad left open moves its current onto
 the other pads of its net and voids the block's IR analysis.
 
@@ -337,14 +338,17 @@ inputs                               gate area (um2)  diode
 Inside the block the partition pins connect only to the top's own wires. Each
 of the partition's 443 inputs has an ``sg13g2_antennanp`` diode at its pin,
 and the partition's abstract carries the antenna areas of every signal pin, so
-the top's antenna check sees what lies behind each pin. Each of the 221 nets
+the top's antenna check sees what lies behind each pin. Each of the 222 nets
 from a partition output to top gates also has a diode, beside its first top
 gate, added by the top's timing ECO. A stricter run of the kit's antenna deck
 on the top's GDS (``make antenna-strict``, on |antenna_strict_run|), which
 counts a diode only where it sits on the net, reports ten markers at ratios
-of 200.7 to 215.8, none above the 220 that may stand against the limit of 200.
+of 200.3 to 234.1. Two of them, at 234.1, stand above the 220 that may stand
+against the limit of 200: they lie inside an SRAM of a partition, behind a
+61 um net into its ``B_ADDR[3]`` pin that has no diode. This is an open item
+of the block; the kit's own deck passes the net.
 
-.. |antenna_strict_run| replace:: noumea_dle-route-3 with ECO 3
+.. |antenna_strict_run| replace:: noumea_dle-route-4 with its ECO
 
 Modes and scan
 ==============
@@ -360,7 +364,7 @@ The block is fully scanned with 21 chains. Chain 4k+j on ``scan_in[4k+j]``
 and ``scan_out[4k+j]`` is chain j of partition k (``u_source0`` to
 ``u_source3``). Chains 16 to 19 hold the top's own ``clk`` flops, and chain 20
 holds the ``pclk`` flops of the APB port. No chain mixes clocks. The lengths
-below are those of noumea_dle-route-3 and dle_source-route-5, from
+below are those of noumea_dle-route-4 and dle_source-route-6, from
 ``make scan-shift``, and scan insertion sets them anew in each build.
 
 ========================= ============ ==========

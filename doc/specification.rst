@@ -877,10 +877,14 @@ Skew is measured flat, from the earliest early arrival to the latest late
 arrival over every sink of both levels, so the two 5% derates alone take
 about a tenth of the insertion: some 0.35 ns at 3.5 ns. The rest of the
 window, about 0.35 ns, has to hold the partition's own tree and whatever
-the top leaves between its branches and the partitions. The top's timing ECO
-therefore walks the routed tree and delays each branch, in whole buffers,
-until its latest sink reaches the latest sink of all; a partition counts with
-its pin's arrival plus the latest clock tree path of its view.
+the top leaves between its branches and the partitions. The partition's tree
+therefore feeds each leaf from a buffer whose wire crosses no SRAM and gives
+flops on branch nets a leaf buffer of their own, which keeps its flops and
+SRAMs within about 0.18 ns of each other at slow. The top's timing ECO walks
+the routed tree and delays each branch, in whole buffers, until its latest
+sink reaches the latest sink of all; a partition counts with its pin's
+arrival plus the latest clock tree path of its view. Only the ECO's first
+round balances; a later round repairs only what the one before left.
 
 Test plan
 =========

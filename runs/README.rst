@@ -216,8 +216,8 @@ and all three corners.
      - 37,468
      - 628,916
    * - dle_source tree trial
-     - 46c1ac7 with runs/dle_source-tree-trial.patch
-     - routed and whole sign-off (FAIL), not taken
+     - 46c1ac7 with the change of 07d9c58
+     - routed and whole sign-off (FAIL), not taken then
      - +0.653
      - 0.00
      - -0.004 (func, fast)
@@ -225,6 +225,36 @@ and all three corners.
      - 0 (sign-off)
      - not read
      - not read
+   * - dle_source-route-6 with its ECO
+     - c0e9a5a
+     - routed, ECO on the routed partition, whole sign-off (PASS)
+     - +0.637
+     - 0.00
+     - +0.144 (func, fast)
+     - 0
+     - 0 (sign-off)
+     - 45,443
+     - 622,825
+   * - noumea_dle-route-4, ECO round 1
+     - c0e9a5a
+     - top on dle_source-route-6, ECO's first round; its check failed (shift hold at the reset synchroniser)
+     - +0.151
+     - 0.00
+     - -0.037 (shift, fast)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - noumea_dle-route-4, ECO rounds 1 and 2
+     - f951418
+     - second round on the first's result; whole sign-off (PASS), flat skew 0.634 ns
+     - +0.151
+     - 0.00
+     - +0.047 (shift, fast)
+     - 0
+     - 0 (sign-off)
+     - 37,373
+     - 627,456
 
 The records below give the cause and the fix behind each change.
 
@@ -245,4 +275,9 @@ The records below give the cause and the fix behind each change.
   across the hierarchy, its SIGNOFF PASS, the own checks on it, and the flat
   skew that is left.
 - dle_source-tree-trial.rst: a partition tree with leaf feeds past the SRAMs
-  and leaf buffers for branch flops, routed and signed off, not taken.
+  and leaf buffers for branch flops, routed and signed off, not taken then.
+- dle_source-route-6.rst: that tree taken, with the partition's ECO stage on
+  sign-off's extraction, and its SIGNOFF PASS.
+- noumea_dle-route-4.rst: the top rebuilt on it, its timing ECO in two rounds,
+  its SIGNOFF PASS, the flat skew met (0.634 ns at slow), and the strict
+  antenna count that now fails.

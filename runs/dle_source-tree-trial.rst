@@ -3,10 +3,11 @@ dle_source tree trial: leaf feeds past the SRAMs and leaf buffers for branch flo
 
 A trial of the partition's clock tree, run in a scratch checkout from the
 placed database of dle_source-route-5 (clock tree, routing, fill and GDS, then
-a whole ``signoff run``), at 4 threads. It was not taken: the routed trial
-missed the partition's sign-off by a few picoseconds at two SRAM inputs, and
-the partition has no ECO stage to repair them on the routed database. The
-change is kept as runs/dle_source-tree-trial.patch, against commit 46c1ac7.
+a whole ``signoff run``), at 4 threads. It was not taken at first: the routed
+trial missed the partition's sign-off by a few picoseconds at two SRAM inputs,
+and the partition had no ECO stage to repair them on the routed database. It
+was taken later together with such a stage, as dle_source-route-6
+(runs/dle_source-route-6.rst).
 
 Diagnosis
 ---------
@@ -90,9 +91,9 @@ estimate: it places the trial's sink arrivals, from the flow's own
 extraction, behind the partition pin arrivals of the top's ECO 3, and no top
 was built on the trial.
 
-Open
-----
+Taken
+-----
 
-A scripted ECO stage for the partition, on sign-off's extraction of the routed
-database, to repair such last misses; then the trial tree, its views, a new
-top and the top's ECO, and the flat timing on them.
+The partition's ECO stage (``make dle_source-eco``) now repairs such last
+misses on sign-off's extraction of the routed database, and the tree went into
+the flow with it: runs/dle_source-route-6.rst.
