@@ -50,7 +50,11 @@ pins and 24 from the hold repair's 0.1 ns margin) and no clock buffer.
 
 The first round was run by the stage of c0e9a5a, whose first round is the same
 as f951418's; its files were given the round's names, and the second round
-was run by the command that the stage of f951418 runs.
+was run by the command that the stage of f951418 runs. A clean clone of
+c0e9a5a, moved to f951418, then ran ``make noumea_dle-eco`` whole on its own
+rebuilt top (whose routed database was identical to this one): both rounds
+ran, and the result's ``6_final.odb`` and ``6_final.v`` are identical to
+these.
 
 The stage's check after the second round, against the figures from before
 the ECO::

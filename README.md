@@ -52,7 +52,7 @@ Release 1.3 is tagged `v1.3` on the commit that records it. Both levels sign off
 - noumea_dle: noumea_dle-route-4 on that partition, with its timing ECO in two rounds (the stage of f951418): `signoff run --release` gives SIGNOFF PASS (30 passed), and the whole run with `--record` SIGNOFF PASS (29 passed); runs/signoff.csv holds both levels' figures.
 - Both whole runs, both release runs and the own checks ran in a scratch checkout of f951418 outside the project's folder, where the lock check is not applicable; in the project's checkout `signoff run --only lock` passes at both levels on the same files.
 - Own scripts on the same databases: flat timing passes setup, hold, insertion and skew in both modes at slow and fast (skew 0.634 ns at slow); scan shift and four-state pass at both levels; the floorplan checks pass; the flat IR and current-density maps pass; the pad currents add up to the analysis' total; `make handoff` reads back every view (23 checks); every self-test fails its bad input as it must. The strict antenna count fails (two gates at 234.1 against 220).
-- A new user's run of this release: a clean clone of c0e9a5a outside the project's folder, `make signoff` from an empty build/. It rebuilt the partition to a database identical to the signed-off one (the same hash of 6_final.odb before and after its ECO), gave SIGNOFF PASS for dle_source (28 passed), rebuilt the top to an identical routed database, and then stopped in the top's single-round ECO stage of that commit with the same shift-mode hold miss as above (2 h 50 min). Its checkout was then moved to f951418 and `make noumea_dle-eco` run alone: NEWUSER_ECO. A whole `make signoff` from a clean checkout of this release was not run to its end.
+- A new user's run of this release: a clean clone of c0e9a5a outside the project's folder, `make signoff` from an empty build/. It rebuilt the partition to a database identical to the signed-off one (the same hash of 6_final.odb before and after its ECO), gave SIGNOFF PASS for dle_source (28 passed), rebuilt the top to an identical routed database, and then stopped in the top's single-round ECO stage of that commit with the same shift-mode hold miss as above (2 h 50 min). Its checkout was then moved to f951418 and `make noumea_dle-eco` run alone: both rounds ran, its check found no timing worse than before the ECO, and the result is identical to the signed-off top (the same hash of the ECO's 6_final.odb and 6_final.v), so the two-round stage reproduces the database that sign-off judged. A whole `make signoff` from a clean checkout of this release was not run to its end.
 
 ## Release 1.2
 
@@ -82,7 +82,7 @@ Every sign-off check passes at both levels, so signoff/pending has no row left a
 
 - The strict antenna count (`make antenna-strict`) fails on noumea_dle-route-4: two gates at a cumulative ratio of 234.1 against the 220 that may stand (limit 200), inside `u_ring.g_bank[2]`'s SRAM in `u_source0`, at the x of its `B_ADDR[3]` pin, whose 61 um net from an `sg13g2_buf_2` has no diode. The kit's deck, which sign-off runs, passes it at both levels; route-3 with the route-5 partition had none above 215.8. The partition's new tree moved its routing. The fix is a diode at each SRAM input that the strict deck marks, in the partition's ECO stage; it changes the partition's GDS, so it needs a new top and was not started in this release. Why only `u_source0`'s copy is marked was not found.
 - The epoch control's shadow-write gating net still crosses the band; it has 0.151 ns of setup margin at slow, and registering it beside each bank remains an RTL change not made.
-- The top's ECO needed a second round for shift-mode hold at the core reset synchroniser; the first round's run came from the stage of c0e9a5a and was carried into the two-round stage of f951418 by renaming its files, and the second round was run by the new stage's command (runs/noumea_dle-route-4.rst). A whole `make signoff` from a clean checkout of the release commit has not been run to its end (the run above stopped at c0e9a5a's ECO stage).
+- The top's signed-off ECO result was made by running its first round with the stage of c0e9a5a and the second by the command of f951418's stage (runs/noumea_dle-route-4.rst); the new user's run reproduced it bit for bit with the committed stage. A whole `make signoff` from a clean checkout of the release commit has not been run to its end (the run above stopped at c0e9a5a's ECO stage).
 
 ## Building
 
