@@ -344,9 +344,10 @@ gate, added by the top's timing ECO. A stricter run of the kit's antenna deck
 on the top's GDS (``make antenna-strict``, on |antenna_strict_run|), which
 counts a diode only where it sits on the net, reports ten markers at ratios
 of 200.3 to 234.1. Two of them, at 234.1, stand above the 220 that may stand
-against the limit of 200: they lie inside an SRAM of a partition, behind a
-61 um net into its ``B_ADDR[3]`` pin that has no diode. This is an open item
-of the block; the kit's own deck passes the net.
+against the limit of 200: they lie inside an SRAM of the partition, near
+its ``B_CLK`` and ``B_MEN`` pins, whose nets have no diode, so each of the
+four partitions has them. This is an open item of the block; the kit's own
+deck passes them.
 
 .. |antenna_strict_run| replace:: noumea_dle-route-4 with its ECO
 

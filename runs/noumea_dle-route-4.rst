@@ -135,12 +135,14 @@ and every self-test pass.
 
 ``make antenna-strict`` fails: of its ten markers, two gates stand at a
 cumulative ratio of 234.1 against the 220 that the project allows (route-3:
-ten at most 215.8). Both lie inside ``u_ring.g_bank[2]``'s SRAM in
-``u_source0``, 53 um in from its pin edge, within 0.05 um of the x of its
-``B_ADDR[3]`` pin, so most likely that pin's input gates; that net runs
-61 um from an ``sg13g2_buf_2`` to the pin with no diode. The markers name
-``u_source0`` only; why the other three copies carry none was not found. The kit's deck, which sign-off runs, passes that
-net at both levels. The partition's new tree moved its routing, and its ECO
+ten at most 215.8). The deck reports its markers in the coordinates of the
+cell that holds them: both lie in the partition's cell, so in every copy,
+inside ``u_ring.g_bank[2]``'s SRAM 41 um in from its pin edge, within 0.9 um
+of the x of its ``B_CLK``, ``B_MEN`` and ``B_BIST_MEN`` pins (the clock net
+runs 135 um and ``B_MEN``'s 61 um, neither with a diode; which pin it is was
+not settled). The same deck on the partition's GDS alone, in a scratch run,
+gives six markers, the same two among them at 234.1. The kit's deck, which
+sign-off runs, passes them at both levels. The partition's new tree moved its routing, and its ECO
 puts no diode at the SRAMs' inputs; a diode beside each SRAM input whose
 net the strict deck marks is the next partition change, and any partition
 change means a new top. It is open.

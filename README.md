@@ -8,7 +8,7 @@ The documents are in doc/: the specification (doc/specification.rst), the ports 
 
 ## Status
 
-Both levels sign off, and the flat clock skew now meets its 0.7 ns target. The partition, dle_source-route-6 (its flow at commit c0e9a5a, with the partition's ECO stage of that commit), ends SIGNOFF PASS in a whole `signoff run` with `--record` (28 passed) and in `signoff run --release` (29 passed). The top, noumea_dle-route-4 (built at c0e9a5a on that partition) with its timing ECO in two rounds (`make noumea_dle-eco`, the stage of commit f951418), ends SIGNOFF PASS in its whole run with `--record` (29 passed) and in `signoff run --release`. Both whole runs and the own checks ran in a scratch checkout of f951418, where the lock is not compared; `signoff run --only lock` in the project's checkout covers it. One own check fails: the strict antenna count marks two gates at ratio 234.1 against the 220 allowed (below). The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist and parasitics under each instance. Unless a row says otherwise, figures are those of these two runs (records runs/dle_source-route-6.rst and runs/noumea_dle-route-4.rst).
+Both levels sign off, and the flat clock skew now meets its 0.7 ns target. The partition, dle_source-route-6 (its flow at commit c0e9a5a, with the partition's ECO stage of that commit), ends SIGNOFF PASS in a whole `signoff run` with `--record` (28 passed) and in `signoff run --release` (29 passed). The top, noumea_dle-route-4 (built at c0e9a5a on that partition) with its timing ECO in two rounds (`make noumea_dle-eco`, the stage of commit f951418), ends SIGNOFF PASS in its whole run with `--record` (29 passed) and in `signoff run --release`. Both whole runs and the own checks ran in a scratch checkout outside the project's folder (the partition's whole run on the files of c0e9a5a, the rest on those of f951418), where the lock is not compared; `signoff run --only lock` in the project's checkout covers it. One own check fails: the strict antenna count marks two gates at ratio 234.1 against the 220 allowed (below). The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist and parasitics under each instance. Unless a row says otherwise, figures are those of these two runs (records runs/dle_source-route-6.rst and runs/noumea_dle-route-4.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Both levels sign off, and the flat clock skew now meets its 0.7 ns target. The p
 | pad current at 1.25 times, busiest pad | | 119.6 mA (VSS_N50); the pads carry 386.2 mA (VDD) and 386.3 mA (VSS) of the 385.8 mA that the analysis' 463.0 mW draws | `make handoff-pad-currents`, noumea_dle-route-4 |
 | DRC and LVS, partition | clean | clean | signoff drc, lvs, dle_source-route-6 |
 | DRC and LVS, top | clean | clean (DRC: no marker; density is not checked) | signoff drc, lvs, noumea_dle-route-4 |
-| antennas, strict deck on the top's GDS | no gate above ratio 220 | FAIL: 10 markers at 200.3 to 234.1, two (234.1) above 220, inside a partition SRAM behind its `B_ADDR[3]` net (route-3 with ECO 3: none above 215.8) | `make antenna-strict`, noumea_dle-route-4 |
+| antennas, strict deck on the top's GDS | no gate above ratio 220 | FAIL: 10 markers at 200.3 to 234.1, two (234.1) above 220, both in the partition's cell, inside an SRAM (route-3 with ECO 3: none above 215.8) | `make antenna-strict`, noumea_dle-route-4 |
 | outline | 2:1, die area goals | 4,880.64 x 2,440.32 um (11.91 mm2 of 11.92), partition 1,200.00 x 1,799.28 um (2.159 mm2 of 2.160) | `make check-floorplan-top`, signoff goals |
 | partition utilization at the start | 53% | 53.1% | `make check-floorplan-source` |
 | channels between partitions | at most 25 um | 20.16 um | `make check-floorplan-top` |
@@ -50,7 +50,7 @@ Release 1.3 is tagged `v1.3` on the commit that records it. Both levels sign off
 
 - dle_source: dle_source-route-6, the partition tree that feeds its leaves past the SRAMs (07d9c58) and the partition's new ECO stage on sign-off's extraction (c0e9a5a): `signoff run --release` gives SIGNOFF PASS (29 passed), and the whole run with `--record` SIGNOFF PASS (28 passed).
 - noumea_dle: noumea_dle-route-4 on that partition, with its timing ECO in two rounds (the stage of f951418): `signoff run --release` gives SIGNOFF PASS (30 passed), and the whole run with `--record` SIGNOFF PASS (29 passed); runs/signoff.csv holds both levels' figures.
-- Both whole runs, both release runs and the own checks ran in a scratch checkout of f951418 outside the project's folder, where the lock check is not applicable; in the project's checkout `signoff run --only lock` passes at both levels on the same files.
+- Both whole runs, both release runs and the own checks ran in a scratch checkout outside the project's folder (the partition's whole run on the files of c0e9a5a, the rest on those of f951418, which change none of the partition's inputs), where the lock check is not applicable; in the project's checkout `signoff run --only lock` passes at both levels on the same files.
 - Own scripts on the same databases: flat timing passes setup, hold, insertion and skew in both modes at slow and fast (skew 0.634 ns at slow); scan shift and four-state pass at both levels; the floorplan checks pass; the flat IR and current-density maps pass; the pad currents add up to the analysis' total; `make handoff` reads back every view (23 checks); every self-test fails its bad input as it must. The strict antenna count fails (two gates at 234.1 against 220).
 - A new user's run of this release: a clean clone of c0e9a5a outside the project's folder, `make signoff` from an empty build/. It rebuilt the partition to a database identical to the signed-off one (the same hash of 6_final.odb before and after its ECO), gave SIGNOFF PASS for dle_source (28 passed), rebuilt the top to an identical routed database, and then stopped in the top's single-round ECO stage of that commit with the same shift-mode hold miss as above (2 h 50 min). Its checkout was then moved to f951418 and `make noumea_dle-eco` run alone: both rounds ran, its check found no timing worse than before the ECO, and the result is identical to the signed-off top (the same hash of the ECO's 6_final.odb and 6_final.v), so the two-round stage reproduces the database that sign-off judged. A whole `make signoff` from a clean checkout of this release was not run to its end.
 
@@ -80,7 +80,7 @@ Release 1.0 is tagged `v1.0` (commit 0d49ca0). Its note, as it stood: the partit
 
 Every sign-off check passes at both levels, so signoff/pending has no row left and is removed. The own-check misses and weaknesses are these.
 
-- The strict antenna count (`make antenna-strict`) fails on noumea_dle-route-4: two gates at a cumulative ratio of 234.1 against the 220 that may stand (limit 200), inside `u_ring.g_bank[2]`'s SRAM in `u_source0`, at the x of its `B_ADDR[3]` pin, whose 61 um net from an `sg13g2_buf_2` has no diode. The kit's deck, which sign-off runs, passes it at both levels; route-3 with the route-5 partition had none above 215.8. The partition's new tree moved its routing. The fix is a diode at each SRAM input that the strict deck marks, in the partition's ECO stage; it changes the partition's GDS, so it needs a new top and was not started in this release. Why only `u_source0`'s copy is marked was not found.
+- The strict antenna count (`make antenna-strict`) fails on noumea_dle-route-4: two gates at a cumulative ratio of 234.1 against the 220 that may stand (limit 200), inside `u_ring.g_bank[2]`'s SRAM 41 um in from its pin edge, within 0.9 um of the x of its `B_CLK`, `B_MEN` and `B_BIST_MEN` pins (which of them is not settled; the clock net runs 135 um, `B_MEN`'s 61 um, neither with a diode). The deck reports them in the partition's cell, so every copy has them; the same deck on the partition's GDS alone (a scratch run) gives the same two markers at 234.1. The kit's deck, which sign-off runs, passes them at both levels; route-3 with the route-5 partition had none above 215.8. The partition's new tree moved its routing. The fix is a diode at each SRAM input that the strict deck marks, in the partition's ECO stage, found by running the strict deck on the partition; it changes the partition's GDS, so it needs a new top and was not started in this release.
 - The epoch control's shadow-write gating net still crosses the band; it has 0.151 ns of setup margin at slow, and registering it beside each bank remains an RTL change not made.
 - The top's signed-off ECO result was made by running its first round with the stage of c0e9a5a and the second by the command of f951418's stage (runs/noumea_dle-route-4.rst); the new user's run reproduced it bit for bit with the committed stage. A whole `make signoff` from a clean checkout of the release commit has not been run to its end (the run above stopped at c0e9a5a's ECO stage).
 
