@@ -576,22 +576,59 @@ runs-pictures:
 	done
 
 # Rebuild every level to GDS, then run the sign-off and the own checks.
-# The partition comes first, since the top reads its views, GDS and sign-off verdict. The own
-# checks run on with -k past a failure, and the target fails if any of them or a level fails.
+# The partition comes first, since the top reads its views and GDS, and the top's sign-off its
+# verdict. Steps that read none of each other's results then run side by side, in four phases:
+#   1. the partition to its signed-off database, views and picture;
+#   2. the partition's sign-off run, then its own checks, beside the top's flow, ECO and picture;
+#   3. the top's sign-off run, beside the top's own checks that read no sign-off result;
+#   4. the checks that read the sign-off runs' results: maps, hand-off and pad currents.
+# Each sub-make runs on with -k past a failure, and the target fails if any check or level failed.
+SIGNOFF_SOURCE_RUN = $(SIGNOFF) run signoff/dle_source.toml -j $(THREADS) --record --out build/signoff/dle_source
+SIGNOFF_TOP_RUN = $(SIGNOFF) run signoff/noumea_dle.toml -j $(THREADS) --record --out build/signoff/noumea_dle
+SIGNOFF_SOURCE_CHECKS = check-floorplan-source scan-shift-source scan-shift-selftest four-state-source \
+  four-state-selftest flat-timing-source flat-timing-selftest
+SIGNOFF_TOP_CHECKS = check-floorplan-top scan-shift-top scan-shift-top-selftest four-state-top flat-timing \
+  antenna-strict antenna-strict-selftest
+SIGNOFF_LAST_CHECKS = ir-maps ir-maps-selftest handoff handoff-pad-currents handoff-pad-currents-selftest
+SIGNOFF_LOGS = build/signoff_logs
+
 .PHONY: signoff-source signoff-top
 signoff-source: dle_source-final-views dle_source-picture
-	-$(SIGNOFF) run signoff/dle_source.toml -j $(THREADS) --record --out build/signoff/dle_source
+	-$(SIGNOFF_SOURCE_RUN)
 
 signoff-top: signoff-source noumea_dle-eco noumea_dle-final-picture
-	-$(SIGNOFF) run signoff/noumea_dle.toml -j $(THREADS) --record --out build/signoff/noumea_dle
+	-$(SIGNOFF_TOP_RUN)
 
-signoff: signoff-top
+# Run a step in the background with its own log, and record its status
+# $(1) is the step's name, $(2) its command.
+signoff_step = { ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; }
+signoff_wait = wait; for step in $(1); do \
+	  echo "signoff: $$step exit $$(cat $(SIGNOFF_LOGS)/$$step.status), log $(SIGNOFF_LOGS)/$$step.log"; \
+	done
+
+signoff:
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: phase 1, the partition"
+	$(MAKE) --no-print-directory dle_source-final-views dle_source-picture
+	@echo "signoff: phase 2, the partition's sign-off and own checks beside the top's flow and ECO"
+	$(call signoff_step,source_run,$(SIGNOFF_SOURCE_RUN); \
+	  $(MAKE) --no-print-directory -k $(SIGNOFF_SOURCE_CHECKS)) & \
+	$(call signoff_step,top_flow,$(MAKE) --no-print-directory noumea_dle-eco noumea_dle-final-picture) & \
+	$(call signoff_wait,source_run top_flow)
+	@[ "$$(cat $(SIGNOFF_LOGS)/top_flow.status)" = 0 ] || { echo "signoff: the top's flow or ECO failed"; exit 1; }
+	@echo "signoff: phase 3, the top's sign-off beside its own checks"
+	$(call signoff_step,top_run,$(SIGNOFF_TOP_RUN)) & \
+	$(call signoff_step,top_checks,$(MAKE) --no-print-directory -k $(SIGNOFF_TOP_CHECKS)) & \
+	$(call signoff_wait,top_run top_checks)
+	@echo "signoff: phase 4, the checks that read the sign-off runs"
+	$(call signoff_step,last_checks,$(MAKE) --no-print-directory -k $(SIGNOFF_LAST_CHECKS)); \
+	$(call signoff_wait,last_checks)
 	@status=0; \
-	$(MAKE) -k check-floorplan-source check-floorplan-top scan-shift scan-shift-selftest scan-shift-top-selftest \
-	  four-state four-state-selftest flat-timing-source flat-timing flat-timing-selftest ir-maps ir-maps-selftest handoff \
-	  handoff-pad-currents handoff-pad-currents-selftest antenna-strict antenna-strict-selftest || status=1; \
+	for step in source_run top_checks last_checks; do \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.status)" = 0 ] || { echo "signoff: $$step failed, see $(SIGNOFF_LOGS)/$$step.log"; status=1; }; \
+	done; \
 	for level in dle_source noumea_dle; do \
-	  verdict=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$level/report.json); \
+	  verdict=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$level/report.json) || verdict=missing; \
 	  echo "signoff: $$level $$verdict"; [ "$$verdict" = PASS ] || status=1; \
 	done; \
 	[ $$status = 0 ] || echo "signoff: an own check or a level failed, see above"; \

@@ -63,8 +63,110 @@ set record [open $::env(REPORTS_DIR)/6_eco.rpt w]
 puts $record "Timing and slew ECO on [file normalize $::env(ECO_SOURCE)/6_final.odb]"
 puts $record "Parasitics from [file normalize $::env(ECO_PARASITICS)]"
 
+# Find the SRAM inputs whose gates the strict antenna deck would mark
+# OpenROAD's antenna check leaves out the SRAM pins' own Metal2 (ANTENNAPARTIALMETALAREA in
+# the SRAM's LEF), which the strict deck of the integration notes counts. At g_bank[2]'s
+# B_ADDR[1] in route-6 the check read a cumulative ratio of 177.6 up to Metal3, where the
+# driver joins only on Metal4; the pin's own 11.09 um2 over its 0.20085 um2 gate adds 55.2,
+# and the deck read 234.1 against the 220 that the project allows. Each SRAM input whose
+# check figure plus its pin's own ratio exceeds the kit's limit, at a layer where no driver
+# protects it, gets a diode beside the pin below.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode_master eq "NULL"} {
+  error "dle_source eco: no sg13g2_antennanp in the libraries"
+}
+set antenna_limit 200.0
+
+# Each SRAM pin's own metal over its gate area, from the SRAM's LEF (the flow's added LEFs)
+proc sram_pin_ratios {lefs} {
+  set lines {}
+  foreach lef $lefs {
+    set stream [open $lef]
+    lappend lines {*}[split [read $stream] \n]
+    close $stream
+  }
+  set ratios {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      set metal 0.0
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {ANTENNAPARTIALMETALAREA\s+([0-9.]+)} $line -> area]} {
+      set metal [expr {$metal + $area}]
+    } elseif {$pin ne "" && [regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> gate] && $gate > 0} {
+      dict set ratios $pin [expr {$metal / $gate}]
+    }
+  }
+  if {[dict size $ratios] == 0} {
+    error "dle_source eco: no antenna figures read from $lefs"
+  }
+  return $ratios
+}
+set pin_ratios [sram_pin_ratios $::env(ADDITIONAL_LEFS)]
+
+# The worst unprotected cumulative ratio of the check on one SRAM input, with its pin's own
+proc strict_ratio {iterm pin_ratios} {
+  set net [$iterm getNet]
+  set file $::env(REPORTS_DIR)/6_eco_antenna_net.txt
+  tee -quiet -file $file "check_antennas -verbose -net {[$net getName]}"
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set own [dict get $pin_ratios [[$iterm getMTerm] getName]]
+  set worst 0.0
+  set in_pin 0
+  set cumulative ""
+  set figures 0
+  foreach line $lines {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set in_pin [expr {$name eq $pin_name}]
+    } elseif {$in_pin && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set cumulative $value
+    } elseif {$in_pin && [regexp {Required ratio:\s+([0-9.]+) \((.*)\)} $line -> required kind]} {
+      if {$kind eq "Cumulative area" && $cumulative ne ""} {
+        incr figures
+        if {$required <= $::antenna_limit} {
+          set worst [expr {max($worst, $cumulative + $own)}]
+        }
+      }
+      set cumulative ""
+    }
+  }
+  if {$figures == 0} {
+    error "dle_source eco: the antenna check gave no cumulative figure for $pin_name"
+  }
+  return $worst
+}
+
+# Every routed SRAM input, with its estimated ratio; the check counts a diode already joined
+set sram_inputs 0
+set antenna_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $pin_ratios [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    incr sram_inputs
+    set ratio [strict_ratio $iterm $pin_ratios]
+    if {$ratio > $antenna_limit} {
+      lappend antenna_pins $iterm
+      puts [format "dle_source eco: %s/%s on %s reads %.1f with its pin's own metal" \
+        [$inst getName] [[$iterm getMTerm] getName] [$net getName] $ratio]
+    }
+  }
+}
+if {$sram_inputs == 0} {
+  error "dle_source eco: no routed SRAM input found"
+}
+progress "$sram_inputs SRAM inputs checked, [llength $antenna_pins] above the antenna limit"
+
 # Hand on the routed partition unchanged when it meets
-set misses 0
+set misses [llength $antenna_pins]
 dict for {corner slacks} $before {
   if {$corner eq "electrical"} {
     lassign $slacks slew cap
@@ -80,7 +182,7 @@ if {$misses == 0} {
   foreach view [glob $::env(ECO_SOURCE)/6_final.*] {
     file copy -force $view $::env(RESULTS_DIR)
   }
-  puts $record "No change: setup, hold, slew and capacitance meet at every corner."
+  puts $record "No change: setup, hold, slew and capacitance meet at every corner, and and no SRAM input needs a diode."
   close $record
   progress "no change, the routed partition meets at every corner"
   exit
@@ -88,7 +190,6 @@ if {$misses == 0} {
 
 # Keep the cells' masters and the nets' pins
 # Fill goes first, so that the new cells find room and fill is not counted.
-set block [ord::get_db_block]
 remove_fillers
 proc net_pins {net} {
   set pins {}
@@ -170,6 +271,30 @@ foreach name [electrical_nets] {
 }
 puts $record "Nets that missed slew or capacitance, given a strong driver: $strong_drivers"
 progress "$strong_drivers nets given a strong driver"
+
+# Put a diode beside each SRAM input found above
+# It goes just outside the SRAM's pin edge, in line with the pin; legalisation below moves it
+# to the nearest free site.
+set diodes 0
+foreach iterm $antenna_pins {
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set sram_box [$inst getBBox]
+  set height [$diode_master getHeight]
+  if {[$sram_box yMax] - [$pin_box yMax] < [$pin_box yMin] - [$sram_box yMin]} {
+    set y [expr {[$sram_box yMax] + $height}]
+  } else {
+    set y [expr {[$sram_box yMin] - 2 * $height}]
+  }
+  set diode [odb::dbInst_create $block $diode_master eco_sram_diode_$diodes]
+  [$diode findITerm A] connect [$iterm getNet]
+  $diode setOrigin [$pin_box xMin] $y
+  $diode setPlacementStatus PLACED
+  puts "dle_source eco: diode eco_sram_diode_$diodes beside [$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+  incr diodes
+}
+puts $record "SRAM inputs given a diode against the strict antenna ratio: $diodes"
+progress "$diodes SRAM inputs given a diode"
 
 # Repair setup, then hold
 # Repair leaves the clock nets alone. A rerouted net is timed from its global route, so hold

@@ -91,7 +91,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | command | result |
 |---|---|
 | `bash .ci/run` | the CI: cases, bench, coverage and mutants on both levels, the partition through placement, the placed-design gate and the floorplan and scan check (each also on a broken input), early sign-off on both levels, the top's synthesis |
-| `make signoff` | both levels from a clean checkout to GDS, the top's timing ECO, the whole sign-off of each, and every own check |
+| `make signoff` | both levels from a clean checkout to GDS, the top's timing ECO, the whole sign-off of each, and every own check; steps that read none of each other's results run side by side (the partition's sign-off and checks beside the top's flow and ECO, the top's sign-off beside its own checks), each with its log and exit status in build/signoff_logs |
 | `make bench`, `make coverage`, `make mutants` (and `-source`) | `signoff run --only` on each level |
 | `make dle_source-final`, `make noumea_dle-final` | each level's flow to GDS; a level's flow runs only when the content of its inputs differs from the stamp in build/LEVEL/stamps that its last complete run left, and then from an empty level folder |
 | `make dle_source-eco`, `make noumea_dle-eco` | the ECO on each routed level, on sign-off's extraction, written as the flow's eco variant that sign-off and the own checks read; the partition's runs only when its routed database, script or constraints changed, the top's in rounds until its check finds no timing worse than before it |
