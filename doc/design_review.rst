@@ -7,7 +7,7 @@ design work, by working concrete cases through it. Every fault that could be
 shown with a failing case is listed below with its fix, and the fixes are part
 of *Noumea-DLE specification*. Rows R1 to R13 come from the first review of
 the plan, and rows C1 to C5 are the cases of the second review. Rows D1 to
-D3 come from the review of the changes that the layouts called for.
+D4 come from the review of the changes that the layouts called for.
 
 Each row names the test that covers it. A test named ``workload``,
 ``latency``, ``phase``, ``ramps``, ``fullscale``, ``epoch``, ``registers``,
@@ -235,6 +235,20 @@ Findings
        partition.
      - flat skew check at every corner (0.634 ns at slow on
        noumea_dle-route-4), and the partition's sign-off
+   * - D4
+     - OpenROAD's antenna check leaves out the metal inside an SRAM's pin
+       (its LEF's ``ANTENNAPARTIALMETALAREA``, up to 16.4 um2 on Metal2
+       against a gate of 0.20085 um2). On the route-6 partition the net to
+       ``g_bank[2]``'s ``B_ADDR[1]`` runs 176 um on Metal3 along the pin edge
+       and meets its driver only on Metal4: the check read a cumulative
+       ratio of 177.6, the strict antenna deck 234.1 against the 220 that
+       may stand, in every copy of the partition.
+     - medium
+     - The partition's ECO stage adds each SRAM pin's own ratio to the
+       check's unprotected cumulative ratio and puts an ``sg13g2_antennanp``
+       beside every SRAM input above the kit's limit of 200 (two on
+       route-6).
+     - the strict antenna count on the top's GDS (``make antenna-strict``)
    * - G1
      - The two south bars of a tap pair cannot overlap in x. At the 30% tap
        (x = 1,464 um, inside ``u_source1``) one bar would lie south of the

@@ -340,16 +340,16 @@ of the partition's 443 inputs has an ``sg13g2_antennanp`` diode at its pin,
 and the partition's abstract carries the antenna areas of every signal pin, so
 the top's antenna check sees what lies behind each pin. Each of the 222 nets
 from a partition output to top gates also has a diode, beside its first top
-gate, added by the top's timing ECO. A stricter run of the kit's antenna deck
-on the top's GDS (``make antenna-strict``, on |antenna_strict_run|), which
-counts a diode only where it sits on the net, reports ten markers at ratios
-of 200.3 to 234.1. Two of them, at 234.1, stand above the 220 that may stand
-against the limit of 200: they lie inside an SRAM of the partition, near
-its ``B_CLK`` and ``B_MEN`` pins, whose nets have no diode, so each of the
-four partitions has them. This is an open item of the block; the kit's own
-deck passes them.
+gate, added by the top's timing ECO. Inside the partition, each SRAM input
+whose net would reach a cumulative ratio above 200 with the SRAM pin's own
+metal counted gets a diode beside its pin, added by the partition's ECO (two
+inputs). A stricter run of the kit's antenna deck on the top's GDS
+(``make antenna-strict``, on |antenna_strict_run|), which counts a diode only
+where it sits on the net, reports six markers at ratios of 200.3 to 208.4,
+none above the 220 that may stand against the limit of 200. The kit's own
+deck passes every net.
 
-.. |antenna_strict_run| replace:: noumea_dle-route-4 with its ECO
+.. |antenna_strict_run| replace:: noumea_dle-route-5 with its ECO, in the run of ``make signoff`` from a clean checkout of commit 75ef1a7
 
 Modes and scan
 ==============

@@ -255,6 +255,36 @@ and all three corners.
      - 0 (sign-off)
      - 37,373
      - 627,456
+   * - dle_source-route-6, ECO with diodes at the SRAM clock pins
+     - not committed
+     - scratch trial: eight diodes; the strict deck's gate at 234.1 unchanged
+     - not run
+     - not run
+     - +0.150 (fast, ECO's estimate)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - dle_source-route-6 with the ECO of 75ef1a7
+     - 75ef1a7
+     - ECO with diodes at two SRAM inputs; whole sign-off (PASS) in ``make signoff`` from a clean clone
+     - +0.636
+     - 0.00
+     - +0.144 (func, fast)
+     - 0
+     - 0 (sign-off)
+     - 45,445
+     - 622,836
+   * - noumea_dle-route-5
+     - 75ef1a7
+     - top flow and two-round ECO, identical to route-4's databases; whole sign-off (PASS), strict antenna count met
+     - +0.151
+     - 0.00
+     - +0.047 (shift, fast)
+     - 0
+     - 0 (sign-off)
+     - 37,373
+     - 627,456
 
 The records below give the cause and the fix behind each change.
 
@@ -281,3 +311,6 @@ The records below give the cause and the fix behind each change.
 - noumea_dle-route-4.rst: the top rebuilt on it, its timing ECO in two rounds,
   its SIGNOFF PASS, the flat skew met (0.634 ns at slow), and the strict
   antenna count that now fails.
+- noumea_dle-route-5.rst: the strict antenna count's gate traced to an SRAM
+  address input, the partition ECO's diodes at SRAM inputs, and the first
+  ``make signoff`` in a clean clone that ran to its end.

@@ -127,7 +127,9 @@ partition) and ``make four-state`` (24 and 6 control outputs known after
 reset) pass on the ECO's netlists; ``make ir-maps`` gives a flat drop at 1.25
 times of 1.243% on VDD and 1.121% on VSS against 2.0% (top 1.136% and 0.961%,
 partition 0.177% and 0.243% by level), current density at most 64% of the
-allowance (partition Metal5) and Metal1 at most 53%; ``make handoff`` reads
+allowance (partition Metal5) and Metal1 at most 53% (corrected in
+runs/noumea_dle-route-5.rst: the same maps give 72% on the top's Metal1 on
+VSS, which this line left out; still within the allowance); ``make handoff`` reads
 back 23 of 23 views; ``make handoff-pad-currents`` finds each net's pads
 carrying 386.2 and 386.3 mA of the 385.8 mA that the analysis' 463.0 mW
 draws, the busiest VSS_N50 at 119.6 mA at 1.25 times; the floorplan checks

@@ -3,18 +3,18 @@ dle_source,bench_composite_samples_per_cycle,1
 dle_source,bench_latency_cycles,23
 dle_source,bench_phase_error_mrad,0.2588
 dle_source,bench_sustained_start_ns,30499.8
-dle_source,cell_area_um2,622825
+dle_source,cell_area_um2,622836
 dle_source,core_area_um2,2.13286e+06
 dle_source,die_area_um2,2.15914e+06
 dle_source,excepted_endpoints,0
 dle_source,exceptions,4
-dle_source,hold_slack_ns,0.143594
+dle_source,hold_slack_ns,0.143574
 dle_source,period_ns,8.5106
-dle_source,power_mw,101.916
-dle_source,setup_slack_ns,0.636522
+dle_source,power_mw,101.917
+dle_source,setup_slack_ns,0.636486
 dle_source,synth_cells,44325
 dle_source,timed_endpoints,13372
-dle_source,wire_length_um,1.76049e+06
+dle_source,wire_length_um,1.76051e+06
 noumea_dle,bench_composite_samples_per_cycle,1
 noumea_dle,bench_latency_cycles,23
 noumea_dle,bench_phase_error_mrad,0.2588
@@ -27,7 +27,7 @@ noumea_dle,exceptions,16
 noumea_dle,hold_slack_ns,0.047447
 noumea_dle,max_delays_ns,8.5
 noumea_dle,period_ns,8.5106
-noumea_dle,power_mw,463.478
+noumea_dle,power_mw,463.482
 noumea_dle,setup_slack_ns,0.151479
 noumea_dle,synth_cells,36345
 noumea_dle,timed_endpoints,26320
