@@ -151,6 +151,7 @@ Own checks in the same run:
 - Every self-test failed its bad input, as it must.
 
 What this run does not show: ``make signoff`` itself did not start from an
-empty build/, since the partition's flow ran first (above); a run from an
-empty build/ on the release commit takes about 45 minutes more and was not
-made.
+empty build/, since the partition's flow ran first (above). A run from an
+empty build/ on the tagged commit aadae04, about 45 minutes longer, was started
+in another clean clone after the tag and had not ended when this record was
+written.

@@ -86,7 +86,7 @@ Release 1.0 is tagged `v1.0` (commit 0d49ca0). Its note, as it stood: the partit
 Every sign-off check passes at both levels, so signoff/pending has no row left and is removed. The own-check misses and weaknesses are these.
 
 - The epoch control's shadow-write gating net still crosses the band; it has 0.151 ns of setup margin at slow, and registering it beside each bank remains an RTL change not made.
-- The `make signoff` of release 1.4 did not itself start from an empty build/: the partition's flow (43 minutes) ran first in the same clean clone at b2725de, on flow inputs identical to 75ef1a7's, and `make signoff` kept it by its stamp. A `make signoff` that starts from an empty build/ on the release commit takes about 45 minutes more and was not run.
+- The `make signoff` of release 1.4 did not itself start from an empty build/: the partition's flow (43 minutes) ran first in the same clean clone at b2725de, on flow inputs identical to 75ef1a7's, and `make signoff` kept it by its stamp. A `make signoff` from an empty build/ on the tagged commit aadae04 (about 45 minutes more) was started in another clean clone after the tag; it had not ended when this was written, so no figure here comes from it.
 - The strict deck still marks six gates at ratios of 200.3 to 208.4, above the kit's limit of 200 and within the 220 that the project allows; the ECO's SRAM-input estimate covers only SRAM inputs, and other gates rest on OpenROAD's check and the strict count.
 - The partition's ECO judges SRAM inputs with OpenROAD's antenna check plus the SRAM LEF's pin figures, an estimate: on route-6 it read 232.8 and 209.1 where the strict deck read 234.1 and 210.3.
 
