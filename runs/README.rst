@@ -285,6 +285,16 @@ and all three corners.
      - 0 (sign-off)
      - 37,373
      - 627,456
+   * - noumea_dle-route-5 from an empty build/
+     - 33eee14
+     - ``make signoff THREADS=8`` in a clean clone from an empty build/: both levels' flows and ECOs identical to the run above, whole sign-off of each (PASS), every own check passing
+     - +0.151
+     - 0.00
+     - +0.047 (shift, fast)
+     - 0
+     - 0 (sign-off)
+     - 37,373
+     - 627,456
 
 The records below give the cause and the fix behind each change.
 
@@ -312,5 +322,6 @@ The records below give the cause and the fix behind each change.
   its SIGNOFF PASS, the flat skew met (0.634 ns at slow), and the strict
   antenna count that now fails.
 - noumea_dle-route-5.rst: the strict antenna count's gate traced to an SRAM
-  address input, the partition ECO's diodes at SRAM inputs, and the first
-  ``make signoff`` in a clean clone that ran to its end.
+  address input, the partition ECO's diodes at SRAM inputs, the first
+  ``make signoff`` in a clean clone that ran to its end, and the
+  ``make signoff`` from an empty build/ that repeated it.

@@ -150,8 +150,59 @@ Own checks in the same run:
   analysis' 463.0 mW draws.
 - Every self-test failed its bad input, as it must.
 
-What this run does not show: ``make signoff`` itself did not start from an
-empty build/, since the partition's flow ran first (above). A run from an
-empty build/ on the tagged commit aadae04, about 45 minutes longer, was started
-in another clean clone after the tag and had not ended when this record was
-written.
+What this run did not show, ``make signoff`` itself starting from an empty
+build/, the run below shows.
+
+The run from an empty build/
+----------------------------
+
+A clean clone of 33eee14 outside the project's folder (its flow inputs are
+those of 75ef1a7; the commits after it change records and documents only) ran
+``make signoff THREADS=8`` from an empty build/. It started at 05:45:49 UTC
+and ended at 08:40:41 UTC on 2026-12-25: 10,492 s (2 h 55 min), exit 0.
+An earlier attempt from an empty build/ on aadae04 stopped in the
+partition's detailed routing when the machine's session ended, and left no
+figure. The last lines of the log::
+
+  signoff: source_run exit 0, log build/signoff_logs/source_run.log
+  signoff: top_flow exit 0, log build/signoff_logs/top_flow.log
+  signoff: top_run exit 0, log build/signoff_logs/top_run.log
+  signoff: top_checks exit 0, log build/signoff_logs/top_checks.log
+  signoff: last_checks exit 0, log build/signoff_logs/last_checks.log
+  signoff: dle_source PASS
+  signoff: noumea_dle PASS
+
+- Both levels' flows ran from nothing and gave the databases of the run
+  above: the same MD5 of the partition's routed and ECO ``6_final.odb``, and
+  of the top's routed and ECO ``6_final.odb`` and ECO ``6_final.v``.
+- The whole sign-off of each level, with ``--record``::
+
+    SIGNOFF PASS dle_source: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS noumea_dle: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+  Against the run above, each ``report.json`` differs only in run times,
+  in the hashes of the synthesis netlists (their source attributes name the
+  clone's folder) and of the GDS files (which hold their dates), and in the
+  top's mutant draw. Every figure in it is the same: setup +0.151 ns and
+  +0.636 ns at slow, hold +0.047 ns and +0.144 ns, 463.48 and 101.92 mW,
+  drop 0.91% and 0.19%, 37,373 and 45,445 placed cells.
+- The top's mutants: 27 of 30 and 19 of 20, as before, but with another
+  survivor. Mutant 17 (``u_epoch_control.pierce_delay`` never reset),
+  a survivor in the run above, was set aside this time by the sign-off's rule
+  for mutants that change only a RAM's idle pins, unused reads, word order or
+  scan mode, and redrawn. The sign-off's help says that this analysis may
+  not finish on a large design, which leaves the mutant a survivor; the two
+  runs differ in that. Its replacement, mutant 31
+  (``u_plasma.tag3_valid`` never reset), survived. The specification's
+  test plan does not argue it: the lost reset lets one slot read that is in
+  flight when the core reset asserts update that source's stored screen
+  word, and that word can reach the ports only if the screens are enabled
+  again, at the first edge after the release, before the source's first new
+  read. No test reaches that case; it is open.
+- Own checks in the same run, with the figures of the run above: the strict
+  antenna count (6 gates at 200.3 to 208.4, none above 220), flat timing
+  (skew 0.634 ns at slow and 0.351 ns at fast, insertion 3.629 ns, func setup
+  +0.467 ns, shift hold +0.205 ns at slow), scan shift and four-state at both
+  levels, the floorplan checks, the flat maps (drop 1.243% on VDD and 1.121%
+  on VSS), ``make handoff`` (23 passed, 0 failed), the pad currents (386.2 and
+  386.3 mA of 385.8 mA), and every self-test, each failing its bad input.
