@@ -24,7 +24,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_words"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,8 +11,8 @@ D4 come from the review of the changes that the layouts called for.
 
 Each row names the test that covers it. A test named ``workload``,
 ``latency``, ``phase``, ``ramps``, ``fullscale``, ``epoch``, ``registers``,
-``reset_core``, ``reset_apb`` or ``reset_both`` is a run of the top-level
-testbench. A sign-off check is named by its group.
+``reset_core``, ``reset_apb``, ``reset_both`` or ``reset_words`` is a run of
+the top-level testbench. A sign-off check is named by its group.
 
 Findings
 ========

@@ -934,6 +934,12 @@ committed ones match the generator.
        swept over a shadow and a screen write
    * - ``reset_both``
      - both resets together from a random, armed state
+   * - ``reset_words``
+     - the top's reset four edges after a plasma write that takes source 0's
+       slot, so that its stored troposphere word lies within two entries of
+       the cleared pierce point and its plasma word does not, and the
+       troposphere turned on at edge r+12 of the release, the first that a
+       write can reach
 
 Mutants that no port can show
 -----------------------------

@@ -776,8 +776,10 @@ module noumea_dle_tb;
 
   // Make the next aligned write with rst_n asserted so that the top's reset falls offset edges after
   // the write's execute edge. The write ends with PSLVERR and the register keeps its reset value.
+  // A screen write may or may not have been made; the bench then drives samples from the first edge
+  // that takes them and goes on with the program at the release.
   task automatic aligned_cut(logic [15:0] address, logic [31:0] data, logic [31:0] reset_value, int offset,
-                             int next_base);
+                             int next_base, bit screen);
     int landing;
     bit error;
     logic [31:0] value;
@@ -799,7 +801,8 @@ module noumea_dle_tb;
       fail($sformatf("write %04x cut %0d edges after its execute edge ended without PSLVERR", address, offset));
 
     // Check the register after the release
-    release_resets(1'b1, 1'b0, RESET_LENGTH, next_base);
+    release_resets(1'b1, 1'b0, RESET_LENGTH, next_base, screen);
+    if (screen) return;
     wait_anchor();
     peek(address, value);
     if (value != reset_value)
@@ -912,7 +915,7 @@ module noumea_dle_tb;
         OP_LOAD_WINDOW: load_window_write(address, data, mask, int'(aux), flags);
         OP_FIRST_AFTER_PRESETN: first_after_presetn(address, data);
         OP_WRITE_FIRST: write_first(address, data, strobe);
-        OP_CUT_ALIGNED: aligned_cut(address, data, mask, offset, int'(aux));
+        OP_CUT_ALIGNED: aligned_cut(address, data, mask, offset, int'(aux), flags[FLAG_SCREEN]);
         OP_NOTE: begin
           $display("note: step %0d at index %0d", data, current_index);
           if (flags[0]) $display("FIGURE sustained_start_ns %0.1f", $realtime);

@@ -305,6 +305,10 @@ class Case:
         self.op(OP_ASSERT, when=self.index(cycle), flags=FLAG_DEADLINE, select=SELECT_APB, data=offset_ps)
         self.op(OP_RELEASE, select=SELECT_APB, data=RESET_PS)
 
+    def pause(self, picoseconds):
+        """Hold the program; an assert that selects neither reset only waits."""
+        self.op(OP_ASSERT, select=0, data=picoseconds)
+
     def end(self, cycle, watchdog_us):
         self.extend(cycle + 1)
         self.op(OP_END, when=self.index(cycle), data=int(watchdog_us))
@@ -1339,8 +1343,62 @@ def case_reset_both():
     return case
 
 
+def case_reset_words():
+    case = Case("reset_words", 11)
+    rng = case.rng
+
+    # Keep the troposphere at zero in entry 0, with words at entries 1 and 2 that extrapolate far from it
+    tropo = smooth_screen(rng)
+    tropo[0:4] = [0, 3000, 3000, 9000]
+    plasma = smooth_screen(rng)
+
+    # Step source 0 by 64 entries a cycle, so that its slot reads alternate between entries 2 and 258,
+    # and rest the others in entry 0
+    pierces = [((2 << 23) + rng.getrandbits(16), 1 << 29, rng.randint(500, 9000))]
+    pierces += [(rng.getrandbits(16), 0, rng.randint(500, 9000)) for _ in range(3)]
+    entries = sorted({(base + 64 * k + step) % 512 for base in (0, 2) for k in range(8) for step in (-1, 0, 1)})
+    cycle = program_epoch(case, STIM_START, [ZERO] * 4, [ZERO] * 4, pierces, control_word(1, 1, 0, 0),
+                          screens=[(0, entries, tropo), (1, entries, plasma)])
+
+    # Tick at cycle + 9 and search from cycle + 76. With the bench's fixed clock phases, the aligned
+    # plasma write below then takes source 0's slot as it reads entry 2, and pclk rises about 1 ns after
+    # edge r+3 of the release. Recheck both in a trace after changing anything above.
+    case.tick(cycle + 9)
+    start = cycle + 76
+    running = control_word(1, 1, 0xF, 0)
+    case.extend(start + 81)
+    case.segment.accesses.append(Access(True, CONTROL, running, early=start, late=start + 80))
+    case.op(OP_FIND_LANDING, when=case.index(start), flags=FLAG_DEADLINE, data=running, aux=RUNNER.control_delay)
+    case.samples(start - 40, start + 200, scale=0.5)
+
+    # Reset the top four edges after a plasma write that takes source 0's slot. Source 0 keeps a
+    # troposphere word from entry 2 but a plasma word from entry 258, so its screen phase must hold until
+    # its first read after the release; a plasma read still in flight at the reset must not be stored.
+    quiet = start + 400
+    case.wait(quiet)
+    case.end_segment(quiet)
+    case.op(OP_QUIET, when=case.index(quiet), flags=1)
+    following = case.new_segment(0, gap=64)
+    _, address, word = case.screen_writes(1, [3], plasma)[0]
+    case.op(OP_CUT_ALIGNED, flags=FLAG_SCREEN, address=address, data=word, mask=0, aux=following.base, offset=4)
+    case.op(OP_QUIET, flags=0)
+
+    # Turn the troposphere on at edge r+12, the first that the port can reach after the release
+    case.pause(45000)
+    case.access(True, 0, CONTROL, control_word(1, 0, 0xF, 0), late=LATENCY - RUNNER.control_delay, timed=False)
+
+    # Send DC from the first edge that takes samples
+    levels = [(6000, 2500), (-4000, 5500), (3000, -6500), (-5500, -3000)]
+    length = 200
+    case.samples(0, length, generator=lambda source, cycle: levels[source])
+    case.early_plan = dict(segment=case.segment, first=LATENCY, last=LATENCY + 40)
+    case.end(length + 40, watchdog(case, quiet + 2400, extra_us=100.0))
+    return case
+
+
 CASES = [case_workload, case_latency, case_phase, case_ramps, case_fullscale, case_epoch, case_registers,
-         case_reset_core, case_reset_apb, case_reset_both]
+         case_reset_core, case_reset_apb, case_reset_both,
+         case_reset_words]
 
 
 def main():
