@@ -206,3 +206,49 @@ figure. The last lines of the log::
   levels, the floorplan checks, the flat maps (drop 1.243% on VDD and 1.121%
   on VSS), ``make handoff`` (23 passed, 0 failed), the pad currents (386.2 and
   386.3 mA of 385.8 mA), and every self-test, each failing its bad input.
+
+The bench run ``reset_words``
+-----------------------------
+
+Mutant 31 loses the asynchronous reset of ``tag3_valid`` in the plasma
+screen memory. The core reset asserts at a clock edge, so with the mutant
+the flop holds its value for one more edge, and at the first edge inside
+the reset the read still in flight is stored as source 0's plasma word
+(``tag3_source`` itself still resets to 0). The stored words have no reset.
+The run ``reset_words`` makes that visible:
+
+- source 0's pierce point steps 64 entries a cycle, so that its reads
+  alternate between entries 2 and 258;
+- an aligned plasma write takes source 0's slot as it reads entry 2, and the
+  top's reset falls four edges after it, so source 0 keeps a troposphere
+  word from entry 2 and a plasma word from entry 258;
+- the troposphere is turned on at edge r+12 of the release, the first that a
+  write can reach, and DC samples are sent from the first edge that takes
+  them.
+
+The design keeps the screen phase at 0 until source 0's first read after the
+release, as the model does. The mutant stores the in-flight read and shows a
+phase of -9000 for two samples. On the sign-off's instrumented netlist built
+with the new bench::
+
+  (no mutant)            BENCH PASS
+  +signoff_mutant=31     ERROR 40660.780 ns: index 3155: out_data fd45e4eb, model fe0cfa24 (I -699/-500 Q -6933/-1500)
+                         BENCH FAIL
+
+Whole ``signoff run``\ s of both levels with the new bench, on the build of
+the run from an empty build/: dle_source SIGNOFF PASS (28 passed, bench 14 of
+14, gatesim 22 of 22, mutants 29 of 30 and 18 of 20) and noumea_dle SIGNOFF
+PASS (29 passed in 3,063 s, bench 15 of
+15, gatesim 22 of 22, mutants 27 of 30 and 19 of 20, with mutant 17 a
+survivor again, so mutant 31 was not drawn). The first attempt at the top's run was started beside the
+partition's and failed LVS, because the top's LVS reads the partition's
+sign-off report, which the partition's run had emptied; it was stopped and
+run again after the partition's had ended, as ``make signoff`` orders them.
+
+What this run found and did not fix: the stored words keep their pre-reset
+contents, while the model clears them. The same stimulus with the cut write
+aimed at a register, so that no screen access takes source 0's slot, makes
+the design show -9000 for two samples where the model gives 0. That probe
+was run by hand and is not among the bench runs. The run also depends on the
+bench's fixed clock phases (margins of about 1 ns, found by simulation) and
+does not cover the same lost reset in the troposphere memory.

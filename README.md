@@ -8,7 +8,7 @@ The documents are in doc/: the specification (doc/specification.rst), the ports 
 
 ## Status
 
-Both levels sign off, and every own check passes, in one `make signoff THREADS=8` from an empty build/ in a clean clone of commit 33eee14 outside the project's folder (10,492 s, exit 0; its flow inputs are those of 75ef1a7, and the commits after 75ef1a7 change records and documents only). That run rebuilt the databases, figures and checks of the earlier `make signoff` on 75ef1a7 (release 1.4 below), whose build/ held the partition's routed database made just before: the same hashes of both levels' routed and ECO databases, and the same figures, except for one mutant of the top (below). The figures below come from both runs. The partition, dle_source-route-6 with the ECO stage of 75ef1a7 (which now also puts a diode at each SRAM input that the strict antenna deck would mark), ends SIGNOFF PASS in the run's whole `signoff run` with `--record` (28 passed) and in `signoff run --release` (29 passed). The top, noumea_dle-route-5, whose flow and two-round timing ECO rebuilt databases identical to route-4's (the same hashes of the routed and the ECO's 6_final.odb and of the ECO's netlist), ends SIGNOFF PASS in its whole run with `--record` (29 passed) and in `signoff run --release` (30 passed). The strict antenna count, which failed on route-4, now passes: six gates marked at 200.3 to 208.4, none above the 220 allowed. The lock is not compared outside the project's folder; `signoff run --only lock` in the project's checkout covers it. The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist and parasitics under each instance. Unless a row says otherwise, figures are those of this run (record runs/noumea_dle-route-5.rst; the partition's flow is described in runs/dle_source-route-6.rst and the top's in runs/noumea_dle-route-4.rst).
+Both levels sign off, and every own check passes, in one `make signoff THREADS=8` from an empty build/ in a clean clone of commit 33eee14 outside the project's folder (10,492 s, exit 0; its flow inputs are those of 75ef1a7, and the commits after 75ef1a7 change records and documents only). That run rebuilt the databases, figures and checks of the earlier `make signoff` on 75ef1a7 (release 1.4 below), whose build/ held the partition's routed database made just before: the same hashes of both levels' routed and ECO databases, and the same figures, except for one mutant of the top (below). The figures below come from both runs. Commit 4cec759 then added the bench run `reset_words` (test and bench files only), and whole `signoff run`s of both levels with the new bench, on that run's build, gave SIGNOFF PASS again with the same figures (dle_source 28 passed, noumea_dle 29 passed). The partition, dle_source-route-6 with the ECO stage of 75ef1a7 (which now also puts a diode at each SRAM input that the strict antenna deck would mark), ends SIGNOFF PASS in the run's whole `signoff run` with `--record` (28 passed) and in `signoff run --release` (29 passed). The top, noumea_dle-route-5, whose flow and two-round timing ECO rebuilt databases identical to route-4's (the same hashes of the routed and the ECO's 6_final.odb and of the ECO's netlist), ends SIGNOFF PASS in its whole run with `--record` (29 passed) and in `signoff run --release` (30 passed). The strict antenna count, which failed on route-4, now passes: six gates marked at 200.3 to 208.4, none above the 220 allowed. The lock is not compared outside the project's folder; `signoff run --only lock` in the project's checkout covers it. The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist and parasitics under each instance. Unless a row says otherwise, figures are those of this run (record runs/noumea_dle-route-5.rst; the partition's flow is described in runs/dle_source-route-6.rst and the top's in runs/noumea_dle-route-4.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -16,7 +16,7 @@ Both levels sign off, and every own check passes, in one `make signoff THREADS=8
 | latency at zero delay, identical for all four sources | at most 24 cycles | 23, all four equal | bench `latency` |
 | phase between any two sources against the reference model | at most 0.5 mrad | 0.2588 mrad | bench `phase` |
 | coverage, lines and branches | at least 90% | top 99.6% and 98.7%, partition 99.2% and 98.7% | signoff coverage |
-| top mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in both runs. On 75ef1a7 the four survivors are argued in the specification's test plan. In the run from an empty build/, the sign-off set mutant 17 aside and redrew it, and its replacement (`u_plasma.tag3_valid` never reset) survived; that survivor is not argued and has no test (Open) | signoff mutants, noumea_dle-route-5 |
+| top mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in every run. The survivors 17, 23, 30 and 101 are argued in the specification's test plan. When the sign-off's equivalence analysis finishes in time, it sets mutant 17 aside and draws mutant 31 (`u_plasma.tag3_valid` never reset) instead, as in the run from an empty build/; the run `reset_words` now catches 31 on the sign-off's instrumented netlist. The sign-off run with the new bench left 17 a survivor, so it did not draw 31 | signoff mutants, noumea_dle-route-5 |
 | partition mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, dle_source-route-6 with its ECO |
 | partition setup at slow, 5% OCV | slack at least 0 | +0.636 ns (+0.637 ns before the SRAM input diodes) | signoff slack, dle_source-route-6 with its ECO |
 | partition hold, every mode and corner | slack at least 0 | +0.144 ns (func, fast; -0.004 ns before its ECO) | signoff slack, dle_source-route-6 with its ECO |
@@ -87,7 +87,8 @@ Release 1.0 is tagged `v1.0` (commit 0d49ca0). Its note, as it stood: the partit
 Every sign-off check passes at both levels, so signoff/pending has no row left and is removed. The own-check misses and weaknesses are these.
 
 - The epoch control's shadow-write gating net still crosses the band; it has 0.151 ns of setup margin at slow, and registering it beside each bank remains an RTL change not made.
-- A survivor of the top's mutants, `u_plasma.tag3_valid` never reset, drawn in the run from an empty build/ when the sign-off set mutant 17 aside, has no test and is not argued. By reasoning from the RTL (not tested): with the lost reset, a screen read in flight when the core reset asserts updates its source's stored screen word; the word reaches the ports only if the screens are enabled again at the first edges after the release, before that source's next read. The bars still pass (27 of 30).
+- After a core reset alone, each screen memory keeps its stored word and entry for each source from before the reset, while the reference model clears them; the specification says neither. A directed simulation probe, the `reset_words` stimulus with its cut write aimed at a register so that no screen access takes source 0's slot, turns the troposphere on at edge r+12 of the release (the first that a write can reach). The design then shows a screen phase of -9000 for two samples where the model gives 0. The probe was run by hand and is not among the bench runs. The fix, a per-source valid bit for the stored words that the core reset clears, is an RTL change not made.
+- `reset_words` rests on the bench's fixed clock phases: its slot alignment and the pclk edge after the release have margins of about 1 ns, found by simulation, which the generator cannot check. It covers the lost reset in `u_plasma` only; the same mutant in `u_tropo` would not be caught.
 - The strict deck still marks six gates at ratios of 200.3 to 208.4, above the kit's limit of 200 and within the 220 that the project allows; the ECO's SRAM-input estimate covers only SRAM inputs, and other gates rest on OpenROAD's check and the strict count.
 - The partition's ECO judges SRAM inputs with OpenROAD's antenna check plus the SRAM LEF's pin figures, an estimate: on route-6 it read 232.8 and 209.1 where the strict deck read 234.1 and 210.3.
 
