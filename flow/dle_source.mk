@@ -10,7 +10,7 @@ DLE_SOURCE_ORFS = $(FLOW_MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Scripts that only read the finished database are left out, so that editing them reruns no flow.
 DLE_SOURCE_STAMPS = $(DLE_SOURCE_BUILD)/stamps
 DLE_SOURCE_AFTER_FLOW = eco.tcl views.tcl abstract_antenna.tcl check_abstract.py review.tcl picture.tcl
-DLE_SOURCE_INPUTS = rtl constraints \
+DLE_SOURCE_INPUTS = rtl/source rtl/common constraints \
 	$(filter-out $(addprefix flow/dle_source/,$(DLE_SOURCE_AFTER_FLOW)),$(wildcard flow/dle_source/*))
 DLE_SOURCE_FINAL = $(DLE_SOURCE_RESULTS)/6_final.odb $(DLE_SOURCE_RESULTS)/6_final.gds
 

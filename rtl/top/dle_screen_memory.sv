@@ -3,7 +3,6 @@
 module dle_screen_memory (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        running,
   input  logic [1:0]  slot,
   input  logic [35:0] slot_index,
   input  logic        apb_issue,
@@ -32,8 +31,10 @@ module dle_screen_memory (
   logic [8:0]  tag3_index;
 
   // Drive the macro from flops without reset
+  // The enable follows the released core reset, so that the slot at the first edge after the
+  // release (count 0) reads as every later slot does.
   always_ff @(posedge clk) begin
-    ram_en <= running;
+    ram_en <= rst_n;
     if (apb_issue) begin
       ram_we <= apb_write;
       ram_addr <= apb_index;
@@ -86,12 +87,19 @@ module dle_screen_memory (
     tag3_index <= tag2_index;
   end
 
-  // Keep the last word read for each source, with its entry
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (tag3_valid && tag3_source == 2'(s)) begin
-        word[s] <= capture;
-        word_index[s] <= tag3_index;
+  // Keep the last word read for each source, with its entry; the core reset clears them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        word[s] <= '0;
+        word_index[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (tag3_valid && tag3_source == 2'(s)) begin
+          word[s] <= capture;
+          word_index[s] <= tag3_index;
+        end
       end
     end
   end

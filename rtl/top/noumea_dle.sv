@@ -260,7 +260,6 @@ module noumea_dle #(
   dle_screen_memory u_tropo (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .running    (running),
     .slot       (slot),
     .slot_index (slot_index),
     .apb_issue  (tropo_issue),
@@ -276,7 +275,6 @@ module noumea_dle #(
   dle_screen_memory u_plasma (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .running    (running),
     .slot       (slot),
     .slot_index (slot_index),
     .apb_issue  (plasma_issue),
