@@ -129,7 +129,7 @@ dle_source_final_view = (for corner in slow typ fast; do \
 # Inputs and results of the routed partition's views
 DLE_SOURCE_VIEW_INPUTS = $(DLE_SOURCE_SIGNED)/6_final.odb \
 	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(DLE_SOURCE_PARASITICS)/parasitics/$(corner).spef) \
-	flow/dle_source/views.tcl flow/dle_source/abstract_antenna.tcl constraints/dle_source_func.sdc
+	flow/dle_source/views.tcl scripts/view_margins.tcl flow/dle_source/abstract_antenna.tcl constraints/dle_source_func.sdc
 DLE_SOURCE_FINAL_VIEWS = $(addprefix $(DLE_SOURCE_BUILD)/abstract_final/, \
 	dle_source.lef dle_source_slow.lib dle_source_typ.lib dle_source_fast.lib)
 

@@ -36,55 +36,12 @@ set model [split [read $handle] "\n"]
 close $handle
 file delete $raw_file
 
-# Find each input's checks in the view and the clock they relate to
-set clock_of {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_of [get_full_name $source] [get_name $clock]
-  }
-}
-set checked {}
-set pin ""
-foreach line $model {
-  if {[regexp {^\s+pin\("?([^")]+)"?\)} $line -> pin]} continue
-  regexp {related_pin : "?([^";]+)"?;} $line -> related
-  if {[regexp {timing_type : (setup|hold)_rising;} $line]} {
-    dict set checked $pin [dict get $clock_of $related]
-  }
-}
-
 # Measure each input's setup and hold margins with the block's derates
-# write_timing_model takes the derates out while it works, so its margins are nominal. A derate
-# that the chip puts on the view scales its delay arcs as the block's own analysis does, but it
-# can't widen a margin that is a late data path less an early clock path. The margins are
-# measured here as the view defines them and written over the nominal ones. An input that
-# reaches no timing check, such as a reset bounded by set_max_delay, keeps its nominal arcs.
-set ports [get_ports [dict keys $checked]]
-unset_input_delay $ports
-dict for {name clock} $checked {
-  set_input_delay 0 -clock $clock [get_ports $name]
-}
-set margins {}
-dict for {name clock} $checked {
-  foreach rf {rise fall} {
-    foreach {side check} {max setup_rising min hold_rising} {
-      set worst ""
-      foreach end [find_timing_paths -${rf}_from [get_ports $name] -path_delay $side -group_path_count 1] {
-        if {![$end is_check] || [$end is_path_delay]} continue
-        set latency [$end target_clk_delay]
-        set arrival [$end data_arrival_time]
-        set margin [expr {($side eq "max" ? $arrival - $latency : $latency - $arrival) + [$end margin]}]
-        if {$worst eq "" || $margin > $worst} {
-          set worst $margin
-        }
-      }
-      if {$worst ne ""} {
-        dict set margins $name $check $rf [expr {$worst * 1e9}]
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] view_margins.tcl]
+set checked [view_checked_inputs $model]
+set margins [view_derated_margins $checked]
 puts "handoff_liberty: [dict size $margins] of [dict size $checked] inputs with derated setup and hold margins"
+lassign [view_rewrite_margins $model $margins] model replaced
 
 # Find the supply pins, which the view lists as plain inputs
 set supplies {}
@@ -95,12 +52,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Rewrite the view: derated margins, and the supply pins as pg_pin
+# Rewrite the supply pins as pg_pin
 set written {}
-set replaced 0
-set pin ""
-set check ""
-set edge ""
 set skip 0
 foreach line $model {
   if {$skip > 0} {
@@ -115,18 +68,6 @@ foreach line $model {
     lassign [dict get $supplies $pin] voltage type
     lappend written "${indent}pg_pin(\"$pin\") \{" "${indent}  voltage_name : $voltage;" "${indent}  pg_type : $type;" "${indent}\}"
     set skip 3
-    continue
-  }
-  if {[regexp {timing_type : (\w+);} $line -> check]} {
-    lappend written $line
-    continue
-  }
-  if {[regexp {^\s+(rise|fall)_constraint} $line -> rf]} {
-    set edge $rf
-  }
-  if {[regexp {^(\s+values\(")[-0-9.]+("\);)$} $line -> head tail] && [dict exists $margins $pin $check $edge]} {
-    lappend written [format "%s%.5f%s" $head [dict get $margins $pin $check $edge] $tail]
-    incr replaced
     continue
   }
   lappend written $line

@@ -34,6 +34,23 @@ if {[info exists ::env(DLE_VIEW_CHECK)]} {
   set view $views/dle_source_$corner.lib
   puts "dle_source: writing the $corner timing view"
   write_timing_model -library_name dle_source_$corner -cell_name dle_source $view
+
+  # Write the inputs' setup and hold margins with the partition's derates
+  source $::env(DLE_ROOT)/scripts/view_margins.tcl
+  set stream [open $view]
+  set model [split [read $stream] "\n"]
+  close $stream
+  set checked [view_checked_inputs $model]
+  set margins [view_derated_margins $checked]
+  lassign [view_rewrite_margins $model $margins] model replaced
+  puts "dle_source: $corner view has derated margins at [dict size $margins] of [dict size $checked] checked inputs, $replaced values rewritten"
+  if {[dict size $checked] == 0 || [dict size $margins] != [dict size $checked]} {
+    puts "dle_source: FAIL view/$corner, not every checked input has a derated margin"
+    exit 1
+  }
+  set stream [open $view w]
+  puts -nonewline $stream [join $model "\n"]
+  close $stream
 }
 
 # Measure the clock arrival at the registers
