@@ -221,14 +221,24 @@ FLAT_FAST_LIBS = $(SG13G2_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SG13G2_SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SG13G2_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 FLAT_LIMITS = FLAT_UNANNOTATED_MAX=0 FLAT_INSERTION_MAX=5.1 FLAT_SKEW_MAX=0.7
+
+# Each corner reads the parasitics that the levels' sign-off runs extracted for it: maximum RC at
+# slow and minimum RC at fast
+FLAT_RUN_slow = slow_1p08V_125C
+FLAT_RUN_fast = fast_1p32V_m40C
+flat_spef = build/signoff/$(1)/parasitics/$(FLAT_RUN_$(2)).spef
+FLAT_SOURCE_SPEFS = $(foreach corner,slow fast,$(call flat_spef,dle_source,$(corner)))
+FLAT_TOP_SPEFS = $(FLAT_SOURCE_SPEFS) $(foreach corner,slow fast,$(call flat_spef,noumea_dle,$(corner)))
 FLAT_SOURCE = FLAT_DESIGN=dle_source FLAT_NETLISTS=$(FLAT_TIMING)/dle_source.v \
-  FLAT_SPEFS=". $(FLAT_TIMING)/dle_source.spef"
+  FLAT_SPEFS=". build/signoff/dle_source/parasitics/$$run.spef"
 FLAT_TOP = FLAT_DESIGN=noumea_dle FLAT_NETLISTS="$(FLAT_TIMING)/noumea_dle.v $(FLAT_TIMING)/dle_source.v" \
-  FLAT_SPEFS=". $(FLAT_TIMING)/noumea_dle.spef $(foreach k,0 1 2 3,u_source$(k) $(FLAT_TIMING)/dle_source.spef)"
+  FLAT_SPEFS=". build/signoff/noumea_dle/parasitics/$$run.spef \
+  $(foreach k,0 1 2 3,u_source$(k) build/signoff/dle_source/parasitics/$$run.spef)"
 
 # Run both corners and both modes, one session each
 flat_runs = @status=0; for corner in slow fast; do \
-    libs="$(FLAT_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FLAT_FAST_LIBS)"; \
+    libs="$(FLAT_SLOW_LIBS)"; run=$(FLAT_RUN_slow); \
+    [ $$corner = fast ] && { libs="$(FLAT_FAST_LIBS)"; run=$(FLAT_RUN_fast); }; \
     for mode in func shift; do \
       $(1) $(FLAT_LIMITS) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/$(3)_$$mode.sdc \
         FLAT_ARRIVALS=$(FLAT_TIMING)/$(2)_$${corner}_$${mode}_clk.txt sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_TIMING)/$(2)_$${corner}_$$mode.log 2>&1 || status=1; \
@@ -236,39 +246,41 @@ flat_runs = @status=0; for corner in slow fast; do \
     done; \
   done; exit $$status
 
-# Write each level's netlist with its antenna diodes, and extract its wires
-$(FLAT_TIMING)/dle_source.v $(FLAT_TIMING)/dle_source.spef &: $(DLE_SOURCE_SIGNED)/6_final.odb scripts/timing_netlist.tcl
+# Write each level's netlist with its antenna diodes
+$(FLAT_TIMING)/dle_source.v: $(DLE_SOURCE_SIGNED)/6_final.odb scripts/timing_netlist.tcl
 	mkdir -p $(FLAT_TIMING)
-	TIMING_NETLIST_DB=$< TIMING_NETLIST=$(FLAT_TIMING)/dle_source.v TIMING_SPEF=$(FLAT_TIMING)/dle_source.spef \
-	  openroad -exit -no_init -no_splash -threads 2 scripts/timing_netlist.tcl
+	TIMING_NETLIST_DB=$< TIMING_NETLIST=$@ openroad -exit -no_init -no_splash -threads 2 scripts/timing_netlist.tcl
 
-$(FLAT_TIMING)/noumea_dle.v $(FLAT_TIMING)/noumea_dle.spef &: $(NOUMEA_DLE_SIGNED)/6_final.odb scripts/timing_netlist.tcl
+$(FLAT_TIMING)/noumea_dle.v: $(NOUMEA_DLE_SIGNED)/6_final.odb scripts/timing_netlist.tcl
 	mkdir -p $(FLAT_TIMING)
-	TIMING_NETLIST_DB=$< TIMING_NETLIST=$(FLAT_TIMING)/noumea_dle.v TIMING_SPEF=$(FLAT_TIMING)/noumea_dle.spef \
-	  openroad -exit -no_init -no_splash -threads 2 scripts/timing_netlist.tcl
+	TIMING_NETLIST_DB=$< TIMING_NETLIST=$@ openroad -exit -no_init -no_splash -threads 2 scripts/timing_netlist.tcl
+
+# The sign-off runs write the parasitics, so a missing SPEF stops the flat runs
+$(FLAT_TOP_SPEFS):
+	@echo "flat timing: FAIL, $@ is missing; run the level's sign-off first"; exit 1
 
 .PHONY: flat-timing-source flat-timing flat-timing-selftest
 
 # Time the routed partition alone
-flat-timing-source: $(FLAT_TIMING)/dle_source.v $(FLAT_TIMING)/dle_source.spef
+flat-timing-source: $(FLAT_TIMING)/dle_source.v $(FLAT_SOURCE_SPEFS)
 	$(call flat_runs,$(FLAT_SOURCE),dle_source,dle_source)
 
 # Time the top with the partition linked under u_source0 to u_source3
-flat-timing: $(FLAT_TIMING)/noumea_dle.v $(FLAT_TIMING)/noumea_dle.spef $(FLAT_TIMING)/dle_source.v $(FLAT_TIMING)/dle_source.spef
+flat-timing: $(FLAT_TIMING)/noumea_dle.v $(FLAT_TIMING)/dle_source.v $(FLAT_TOP_SPEFS)
 	$(call flat_runs,$(FLAT_TOP),noumea_dle,noumea_dle)
 
 # Show that the script fails on a SPEF path that matches nothing and on a tight skew target
-flat-timing-selftest: $(FLAT_TIMING)/dle_source.v $(FLAT_TIMING)/dle_source.spef
-	! $(FLAT_SOURCE) $(FLAT_LIMITS) FLAT_CORNER=slow FLAT_LIBS="$(FLAT_SLOW_LIBS)" FLAT_SDC=constraints/dle_source_func.sdc \
-	  FLAT_ARRIVALS=$(FLAT_TIMING)/selftest_clk.txt FLAT_SPEFS=". $(FLAT_TIMING)/dle_source.spef u_source9 $(FLAT_TIMING)/dle_source.spef" \
+flat-timing-selftest: $(FLAT_TIMING)/dle_source.v $(FLAT_SOURCE_SPEFS)
+	run=$(FLAT_RUN_slow); ! $(FLAT_SOURCE) $(FLAT_LIMITS) FLAT_CORNER=slow FLAT_LIBS="$(FLAT_SLOW_LIBS)" FLAT_SDC=constraints/dle_source_func.sdc \
+	  FLAT_ARRIVALS=$(FLAT_TIMING)/selftest_clk.txt FLAT_SPEFS=". $(call flat_spef,dle_source,slow) u_source9 $(call flat_spef,dle_source,slow)" \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_TIMING)/selftest_path.log 2>&1
 	grep "FAIL read_spef -path u_source9" $(FLAT_TIMING)/selftest_path.log
-	! $(FLAT_SOURCE) $(FLAT_LIMITS) FLAT_SKEW_MAX=0.3 FLAT_CORNER=slow FLAT_LIBS="$(FLAT_SLOW_LIBS)" \
+	run=$(FLAT_RUN_slow); ! $(FLAT_SOURCE) $(FLAT_LIMITS) FLAT_SKEW_MAX=0.3 FLAT_CORNER=slow FLAT_LIBS="$(FLAT_SLOW_LIBS)" \
 	  FLAT_SDC=constraints/dle_source_func.sdc FLAT_ARRIVALS=$(FLAT_TIMING)/selftest_clk.txt \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_TIMING)/selftest_skew.log 2>&1
 	grep "FAIL skew/" $(FLAT_TIMING)/selftest_skew.log
 	grep -v "set_output_delay" constraints/dle_source_func.sdc > $(FLAT_TIMING)/selftest_func.sdc
-	! $(FLAT_SOURCE) $(FLAT_LIMITS) FLAT_CORNER=slow FLAT_LIBS="$(FLAT_SLOW_LIBS)" \
+	run=$(FLAT_RUN_slow); ! $(FLAT_SOURCE) $(FLAT_LIMITS) FLAT_CORNER=slow FLAT_LIBS="$(FLAT_SLOW_LIBS)" \
 	  FLAT_SDC=$(FLAT_TIMING)/selftest_func.sdc FLAT_ARRIVALS=$(FLAT_TIMING)/selftest_clk.txt \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_TIMING)/selftest_constrained.log 2>&1
 	grep "FAIL constrained" $(FLAT_TIMING)/selftest_constrained.log
@@ -587,9 +599,9 @@ SIGNOFF_SOURCE_RUN = $(SIGNOFF) run signoff/dle_source.toml -j $(THREADS) --reco
 SIGNOFF_TOP_RUN = $(SIGNOFF) run signoff/noumea_dle.toml -j $(THREADS) --record --out build/signoff/noumea_dle
 SIGNOFF_SOURCE_CHECKS = check-floorplan-source scan-shift-source scan-shift-selftest four-state-source \
   four-state-selftest flat-timing-source flat-timing-selftest
-SIGNOFF_TOP_CHECKS = check-floorplan-top scan-shift-top scan-shift-top-selftest four-state-top flat-timing \
+SIGNOFF_TOP_CHECKS = check-floorplan-top scan-shift-top scan-shift-top-selftest four-state-top \
   antenna-strict antenna-strict-selftest
-SIGNOFF_LAST_CHECKS = ir-maps ir-maps-selftest handoff handoff-pad-currents handoff-pad-currents-selftest
+SIGNOFF_LAST_CHECKS = flat-timing ir-maps ir-maps-selftest handoff handoff-pad-currents handoff-pad-currents-selftest
 SIGNOFF_LOGS = build/signoff_logs
 
 .PHONY: signoff-source signoff-top
