@@ -1,4 +1,4 @@
-# Netlist and parasitics for flat timing
+# Netlist for flat timing
 
 read_db $::env(TIMING_NETLIST_DB)
 
@@ -24,10 +24,3 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(TIMING_NETLIST)
 puts "timing_netlist: wrote $::env(TIMING_NETLIST) without [llength $physical] physical-only masters"
 
-# Extract the routed wires where the flow wrote no SPEF
-if {[info exists ::env(TIMING_SPEF)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $::env(TIMING_SPEF)
-  puts "timing_netlist: wrote $::env(TIMING_SPEF)"
-}
