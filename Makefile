@@ -23,6 +23,14 @@ cases-check:
 	diff -r tests/cases build/cases
 	@echo "cases-check: committed cases match the generator"
 
+# Find the largest screen slope at each pierce rate that keeps the phase limit, on the cycle model
+.PHONY: screen-bound
+screen-bound:
+	mkdir -p build
+	set -o pipefail; $(PYTHON) tests/screen_bound.py --jobs $(THREADS) | tee build/screen_bound.txt
+	set -o pipefail; $(PYTHON) tests/screen_bound.py --jobs $(THREADS) --rates 15 --weights 8192,16384 \
+	  | tee -a build/screen_bound.txt
+
 # Run the bench on both levels
 bench:
 	$(SIGNOFF) run signoff/noumea_dle.toml -j $(THREADS) --only lock,design,bench --out build/signoff/noumea_dle.bench

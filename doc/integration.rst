@@ -411,9 +411,12 @@ partitions' internal reset released                               r+4
 ``out_valid`` high, carrying the input of edge r+3                r+25
 ================================================================= ==========
 
-APB accesses are accepted from about 100 ns after ``rst_n`` rises. An access
-made before then completes with PSLVERR, so read ``ID`` until it returns
-0x4E444C45. Then program the block in this order:
+Start ``clk`` before the first APB access. The ``clk`` domain is reset only
+at a ``clk`` edge, so until ``clk`` has run, its running flag keeps its
+power-up state, and an access can be refused or can wait with ``pready`` low
+until ``clk`` starts. APB accesses are accepted from about 100 ns after
+``rst_n`` rises. An access made before then completes with PSLVERR, so read
+``ID`` until it returns 0x4E444C45. Then program the block in this order:
 
 1. Write every screen entry that a pierce point can reach, if the screens
    are used. The SRAMs power up with unknown contents.
@@ -421,7 +424,9 @@ made before then completes with PSLVERR, so read ``ID`` until it returns
 3. Write 1 to ``COMMIT.ARM``. The next ``epoch_tick`` loads the set.
 
 You can reset either domain alone. A ``rst_n`` pulse clears every register
-and restarts the streams, and the screen memories keep their contents. An APB
+and restarts the streams, and the screen memories keep their contents. Each
+source's screen term is 0 until its first words after the release have been
+read. An APB
 access made during the pulse, or in flight when it starts, completes with
 PSLVERR unless its acknowledge was already on its way. A ``presetn`` pulse
 resets the APB port alone, and the streams continue.

@@ -195,18 +195,20 @@ c0                          the synchronised request is seen, the held values ar
 c1                          the address is decoded
 c2 (execute)                writes take effect, a shadow write is judged against
                             ``ARMED`` as it stood before c2, a screen access takes the
-                            slot of this edge
+                            slot of this edge, a register read takes the register as
+                            it stood before c2
 c3                          for a register, answer loaded and acknowledge raised
 c5                          for a screen word, answer loaded from the SRAM and acknowledge raised
 =========================== =========================================================
 
-A register access has 6 or 7 wait states and a screen access 7 or 8,
+A register access has 6 or 7 wait states and a screen access 6 to 8,
 depending on the phase of the two clocks. A refused address is decided on the
 ``clk`` side as well and takes as long. Back-to-back accesses follow about
 every 10 ``pclk`` cycles (200 ns), so a full set of 76 shadow writes and the
 commit takes about 15 us. An access made while the ``clk`` domain is in
 reset is answered by the ``pclk`` side alone, with PSLVERR after one wait
-state. A write with ``pstrb`` = 0 completes normally and changes nothing.
+state. A write with ``pstrb`` = 0 to a target that accepts writes completes
+normally and changes nothing. A refused write is refused whatever its strobes.
 
 ==================================== =================================================
 request                              response

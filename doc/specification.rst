@@ -87,6 +87,12 @@ signed. For a sum s and a shift m greater than 0 the result is
 floor((s + 2^(m-1)) / 2^m) limited to -32,768 .. 32,767. With m = 0 the sum
 is only saturated.
 
+The combiner applies ``SOURCE_EN`` at its pair sums and ``SHIFT`` one stage
+later. A ``CONTROL`` write that executes at edge c2 of its APB access
+therefore changes ``SHIFT`` from the composite sample seen at edge c2+3 and
+``SOURCE_EN`` from the one seen at edge c2+4. A write that changes both
+gives one sample with the new shift on the old sources.
+
 Delay and phase polynomials
 ===========================
 
@@ -206,8 +212,8 @@ d = ``phi[9:0]`` - 512::
 
 where clamp limits its argument to 0 .. 2^17 - 1. The pair (sine, cosine) is
 (s, c), (c, -s), (-s, -c) and (-c, s) in quadrants 0 to 3. Both are 18-bit
-signed with 2^17 standing for 1.0, and both stay within 1.5 LSB (11 urad) of
-the exact values.
+signed with 2^17 standing for 1.0. Both stay within 1.57 LSB (12 urad) of
+the exact values, and their angle within 10.2 urad.
 
 The rotator multiplies by exp(+j 2 pi phi) and rounds once::
 
@@ -423,12 +429,40 @@ epoch that continues the track has no such hold. An APB access to a screen
 memory delays the skipped source's word by one more round.
 
 A word can be up to seven cycles old, and it is extended past the end of its
-entry along its own slope. The screen term therefore loses accuracy as the
-pierce rate grows. First estimates from the cycle model on smooth screens
-against exact interpolation are 0.17 mrad for ``PIERCE_RATE`` up to 2^15
-(1/256 entry a cycle), 0.50 mrad at 2^19 and 0.99 mrad at 2^20. Keep the
-pierce rate at or below 2^15 so that the screens leave most of the phase
-limit to the polynomials.
+entry along its own slope. A shared unit also holds each source's term for a
+cycle. The screen term's error therefore grows with the pierce rate, with
+the combined slope per entry (the troposphere's slope plus ``PLASMA_WEIGHT``
+times the plasma's) and with the change of slope from one entry to the next.
+The phase limit of 0.5 mrad between any two sources holds for a combined
+slope, in 2^-16 turn per entry, up to the bound in the table below. The
+bounds come from the cycle model with ``PSI_COUNT`` = 2 against the reference
+model (``make screen-bound``), with ``PLASMA_WEIGHT`` of 0, 0.5 and 1.0, a
+constant phase polynomial, and sources that move in opposite directions
+across the steepest entries. The bound for any screen is that of a screen
+whose slope turns at every entry, the worst case for a given slope. A smooth
+screen is one that bends no more sharply than a sine of two periods over the
+512 entries.
+
+================== ============ ============================================
+``PIERCE_RATE``    any screen   smooth screen
+================== ============ ============================================
+2^12 (1/2048)      524          every slope that the words can hold
+2^13               288          every slope that the words can hold
+2^14               152          726
+2^15 (1/256)       72           364
+2^16               44           182
+2^17               16           93
+2^18               8            42
+2^19               4            20
+2^20 (1/8)         none         4
+================== ============ ============================================
+
+The plasma term is rounded before it is weighted, so a weight above 1.0
+scales its rounding error. At 2^15 the smooth bound falls to 234 at a weight
+of 2.0, and from 4.0 up the rounding alone can exceed the limit once the
+plasma screen has any slope. The bounds use the whole limit, so keep the
+pierce rate at or below 2^15 and the combined slope well inside its bound,
+so that the screens leave most of the limit to the polynomials.
 
 Clocks
 ======
@@ -512,9 +546,13 @@ A reset of one domain
 ---------------------
 
 * ``rst_n`` alone clears every accumulator, write counter, fill count,
-  shadow register, ``CONTROL``, ``ARMED``, ``STATUS`` and ``EPOCH_COUNT``.
-  The screen memories keep their contents, and their enable, write enable,
-  address and data come from registers without reset. ``in_valid`` and
+  shadow register, ``CONTROL``, ``ARMED``, ``STATUS`` and ``EPOCH_COUNT``,
+  and each source's stored screen words and their entry indices, so that
+  ``screen_phase`` is 0 until a source's first words have been read. The
+  screen memories keep their contents, and their enable, write enable,
+  address and data come from registers without reset. The first slot after the release,
+  at edge r+3, reads as every later one does, so source 0's words of entry
+  ``PIERCE_POS[31:23]`` are stored at edge r+6. ``in_valid`` and
   ``epoch_tick`` are ignored while ``rst_n`` is asserted. An APB access made
   meanwhile completes with PSLVERR and has no effect, and so does an access
   in flight when ``rst_n`` is asserted, unless its acknowledge was already on
