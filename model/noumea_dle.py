@@ -130,7 +130,6 @@ class NoumeaDle:
             source.reset()
         self.source_out = [self.sources[s].outputs() for s in range(SOURCES)]
         self.source_reset_n = 0
-        self.running = 0
 
         self.west_valid = [0] * SOURCES
         self.west_data = [0] * SOURCES
@@ -389,7 +388,8 @@ class NoumeaDle:
                     old = screen.memory[screen.address]
                     screen.memory[screen.address] = (old & ~screen.mask) | (screen.data & screen.mask)
                 screen.dout = screen.memory[screen.address]
-            screen.enable = self.running
+            # Enable from the first edge after the release, so that source 0's first slot reads too
+            screen.enable = 1
             access = screen_op[m]
             if access is not None:
                 screen.write = int(access[0])
@@ -439,6 +439,5 @@ class NoumeaDle:
         self.west_valid = [(in_valid >> s) & 1 for s in range(SOURCES)]
         self.west_data = [(in_data >> (32 * s)) & MASK32 for s in range(SOURCES)]
         self.source_reset_n = 1
-        self.running = 1
 
         return self.out_valid, self.out_data
