@@ -40,6 +40,12 @@ module noumea_dle_tb;
   localparam logic [7:0] OP_FIRST_AFTER_PRESETN = 8'd12;
   localparam logic [7:0] OP_WRITE_FIRST = 8'd13;
   localparam logic [7:0] OP_CUT_ALIGNED = 8'd14;
+  localparam logic [7:0] OP_RELEASE_WRITE = 8'd15;
+
+  // Timed release, in ns
+  localparam real PCLK_LEAD_MIN = 0.5;
+  localparam real PCLK_LEAD_MAX = 2.0;
+  localparam real RELEASE_LEAD = 2.0;
 
   // Release selects
   localparam int SELECT_CORE = 0;
@@ -776,8 +782,7 @@ module noumea_dle_tb;
 
   // Make the next aligned write with rst_n asserted so that the top's reset falls offset edges after
   // the write's execute edge. The write ends with PSLVERR and the register keeps its reset value.
-  // A screen write may or may not have been made; the bench then drives samples from the first edge
-  // that takes them and goes on with the program at the release.
+  // A screen write may or may not have been made, and the next operation releases rst_n.
   task automatic aligned_cut(logic [15:0] address, logic [31:0] data, logic [31:0] reset_value, int offset,
                              int next_base, bit screen);
     int landing;
@@ -800,14 +805,73 @@ module noumea_dle_tb;
     if (!error)
       fail($sformatf("write %04x cut %0d edges after its execute edge ended without PSLVERR", address, offset));
 
-    // Check the register after the release
-    release_resets(1'b1, 1'b0, RESET_LENGTH, next_base, screen);
+    // Leave the release after a screen cut to the next operation
     if (screen) return;
+
+    // Check the register after the release
+    release_resets(1'b1, 1'b0, RESET_LENGTH, next_base);
     wait_anchor();
     peek(address, value);
     if (value != reset_value)
       fail($sformatf("write %04x cut %0d edges after its execute edge: %08x after rst_n, reset value %08x", address,
                      offset, value, reset_value));
+  endtask
+
+  // Release rst_n about 2 ns before a clk edge r chosen so that pclk rises 0.5 to 2 ns after edge r+3,
+  // and drive samples from the first edge that takes them. A write whose setup phase starts just after
+  // that pclk edge is sampled at the third pclk edge after r+3, the first at which the port sees the
+  // clk side running, and it executes at edge r+12.
+  task automatic release_and_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, int next_base);
+    real edge_r;
+    real edge_r3;
+    real next_pclk;
+    real lead;
+    real clk_seen;
+    real pclk_seen;
+    real release_time;
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    bit found;
+    int waits;
+
+    // Predict edge r from the clock edges seen last
+    while ($realtime < core_assert_time + RESET_LENGTH) @(posedge clk);
+    @(posedge pclk);
+    pclk_seen = $realtime;
+    @(posedge clk);
+    clk_seen = $realtime;
+    found = 1'b0;
+    for (int k = 1; k <= 400 && !found; k++) begin
+      edge_r = clk_seen + k * clk_period;
+      edge_r3 = edge_r + 3 * clk_period;
+      next_pclk = pclk_seen + PCLK_PERIOD * ($floor((edge_r3 - pclk_seen) / PCLK_PERIOD) + 1.0);
+      lead = next_pclk - edge_r3;
+      found = edge_r - RELEASE_LEAD > $realtime && lead >= PCLK_LEAD_MIN && lead <= PCLK_LEAD_MAX;
+    end
+    if (!found) fail("no clk edge r with pclk 0.5 to 2 ns after edge r+3");
+
+    // Release, then find edges r and r+3 and the pclk edge after them
+    #(edge_r - RELEASE_LEAD - $realtime);
+    release_time = $realtime;
+    release_resets(1'b1, 1'b0, RESET_LENGTH, next_base, 1'b1);
+    @(posedge clk);
+    edge_r = $realtime;
+    repeat (3) @(posedge clk);
+    edge_r3 = $realtime;
+    @(posedge pclk);
+    lead = $realtime - edge_r3;
+    $display("note: rst_n released %0.3f ns before edge r, pclk rises %0.3f ns after edge r+3", edge_r - release_time,
+             lead);
+    if (lead < PCLK_LEAD_MIN || lead > PCLK_LEAD_MAX)
+      fail($sformatf("pclk rose %0.3f ns after edge r+3, outside %0.1f to %0.1f ns", lead, PCLK_LEAD_MIN,
+                     PCLK_LEAD_MAX));
+
+    // Start the write at once
+    #0.5;
+    apb_transfer(1'b1, address, data, strobe, read_data, error, waits, aborted);
+    if (error || aborted) fail($sformatf("write %04x in the first pclk cycle after edge r+3 refused", address));
+    last_write_ok = !error;
   endtask
 
   task automatic wait_pclk_edge(int target);
@@ -916,6 +980,7 @@ module noumea_dle_tb;
         OP_FIRST_AFTER_PRESETN: first_after_presetn(address, data);
         OP_WRITE_FIRST: write_first(address, data, strobe);
         OP_CUT_ALIGNED: aligned_cut(address, data, mask, offset, int'(aux), flags[FLAG_SCREEN]);
+        OP_RELEASE_WRITE: release_and_write(address, data, strobe, int'(aux));
         OP_NOTE: begin
           $display("note: step %0d at index %0d", data, current_index);
           if (flags[0]) $display("FIGURE sustained_start_ns %0.1f", $realtime);
