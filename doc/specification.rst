@@ -973,11 +973,11 @@ committed ones match the generator.
    * - ``reset_both``
      - both resets together from a random, armed state
    * - ``reset_words``
-     - the top's reset four edges after a plasma write that takes source 0's
-       slot, so that its stored troposphere word lies within two entries of
-       the cleared pierce point and its plasma word does not, and the
-       troposphere turned on at edge r+12 of the release, the first that a
-       write can reach
+     - the top's reset four edges after a plasma write while source 0 holds
+       words from entries 2 and 258, then both screens turned on at edge r+12
+       of a release timed from the observed clock edges, the first edge that
+       a write can reach, so that source 0's first screen phase must come
+       from entry 0's words, read in its first slot after the release
 
 Mutants that no port can show
 -----------------------------
