@@ -1014,6 +1014,20 @@ following as a survivor, it is answered here and not by a test.
   clock, and a decode could then write the bank half a cycle apart in the
   two, but ``scan_en`` is low in the ``func`` mode, and the testbench and
   the mutant runs hold it low.
+* A lost reset of a source's ``screen_phase`` register. After the release
+  every stored screen word, entry index and pierce position is 0, so each
+  source's first interpolation is valid and loads the register at edge r+7
+  or r+8, with 0 because ``CONTROL`` is clear. A partition takes
+  ``screen_phase`` nine registers before ``rot_data`` and holds ``rot_data``
+  at 0 until ``rot_valid`` rises after edge r+20, so the value kept through
+  the reset never reaches an output.
+* A lost reset of a screen memory's third read tag (``u_tropo.tag3_valid``
+  or ``u_plasma.tag3_valid``). The tag then keeps its value through the
+  reset, and at edge r+3 it can store the last word captured before the
+  reset as source 0's word. ``CONTROL`` is clear until the first APB access
+  after the release, which executes at edge r+12 at the earliest, so the
+  screens are off while that word is used, and source 0's first read after
+  the release replaces it at edge r+6.
 * A fault in bits 10 to 0 of a sine or cosine correction product, such as
   ``u_source1.u_sincos.cosine_product[8]`` stuck at 0. The correction is
   (d x Dc + 2^11) >> 12. With d x Dc = 2^11 q + r and 0 <= r < 2^11, it
