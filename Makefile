@@ -28,8 +28,10 @@ cases-check:
 screen-bound:
 	mkdir -p build
 	set -o pipefail; $(PYTHON) tests/screen_bound.py --jobs $(THREADS) | tee build/screen_bound.txt
-	set -o pipefail; $(PYTHON) tests/screen_bound.py --jobs $(THREADS) --rates 15 --weights 8192,16384 \
-	  | tee -a build/screen_bound.txt
+	for weight in 8192 16384; do \
+	  set -o pipefail; $(PYTHON) tests/screen_bound.py --jobs $(THREADS) --rates 15 --weights $$weight \
+	    | tee -a build/screen_bound.txt || exit 1; \
+	done
 
 # Run the bench on both levels
 bench:
