@@ -233,8 +233,8 @@ Findings
        few SRAM input nets that then miss hold or slew on the routed
        extraction are repaired by a scripted ECO stage on the routed
        partition.
-     - flat skew check at every corner (0.634 ns at slow on
-       noumea_dle-route-4), and the partition's sign-off
+     - flat skew check at every corner (0.624 ns at slow on
+       noumea_dle-route-6), and the partition's sign-off
    * - D4
      - OpenROAD's antenna check leaves out the metal inside an SRAM's pin
        (its LEF's ``ANTENNAPARTIALMETALAREA``, up to 16.4 um2 on Metal2

@@ -225,20 +225,20 @@ SRAMs within about 0.18 ns of each other at slow, and the two derates on
 about 3.5 ns of insertion add about 0.35 ns. Each level's sign-off measures
 its own registers only and passes.
 
-.. |clock_run| replace:: noumea_dle-route-4 with its ECO
+.. |clock_run| replace:: noumea_dle-route-6 with its ECO
 .. |clk_slow_arrival| replace:: 3.410 ns
-.. |clk_slow_skew| replace:: 0.159 ns
-.. |clk_fast_arrival| replace:: 1.498 ns
-.. |clk_fast_skew| replace:: 0.075 ns
-.. |pclk_slow_arrival| replace:: 0.642 ns
-.. |pclk_slow_skew| replace:: 0.005 ns
-.. |pclk_fast_arrival| replace:: 0.271 ns
-.. |pclk_fast_skew| replace:: 0.004 ns
-.. |flat_run| replace:: noumea_dle-route-4 with its ECO
-.. |flat_slow_insertion| replace:: 3.629 ns
-.. |flat_fast_insertion| replace:: 1.732 ns
-.. |flat_slow_skew| replace:: 0.634 ns
-.. |flat_fast_skew| replace:: 0.351 ns
+.. |clk_slow_skew| replace:: 0.152 ns
+.. |clk_fast_arrival| replace:: 1.497 ns
+.. |clk_fast_skew| replace:: 0.060 ns
+.. |pclk_slow_arrival| replace:: 0.628 ns
+.. |pclk_slow_skew| replace:: 0.008 ns
+.. |pclk_fast_arrival| replace:: 0.265 ns
+.. |pclk_fast_skew| replace:: 0.008 ns
+.. |flat_run| replace:: noumea_dle-route-6 with its ECO, on each level's sign-off parasitics of the corner (maximum RC at slow, minimum RC at fast)
+.. |flat_slow_insertion| replace:: 3.680 ns
+.. |flat_fast_insertion| replace:: 1.662 ns
+.. |flat_slow_skew| replace:: 0.624 ns
+.. |flat_fast_skew| replace:: 0.308 ns
 
 ``pclk`` is asynchronous to ``clk`` and is not held to the insertion target.
 Every path between the two clocks is bounded to 8.5 ns in the block's
@@ -265,25 +265,25 @@ gives each pad's rectangle and the current that it carries.
 pad     x (um)               y (um)               mA         mA x 1.25
 ======= ==================== ==================== ========== ===========
 VDD_N10 423.06 to 483.06     2,354.32 to 2,440.32 89.0       111.2
-VSS_N10 493.06 to 553.06     2,260.32 to 2,346.32 92.3       115.3
-VDD_N50 2,375.32 to 2,435.32 2,354.32 to 2,440.32 85.9       107.4
-VSS_N50 2,445.32 to 2,505.32 2,260.32 to 2,346.32 95.7       119.6
-VDD_N90 4,327.58 to 4,387.58 2,354.32 to 2,440.32 89.1       111.4
-VSS_N90 4,397.58 to 4,457.58 2,260.32 to 2,346.32 89.3       111.6
+VSS_N10 493.06 to 553.06     2,260.32 to 2,346.32 92.2       115.3
+VDD_N50 2,375.32 to 2,435.32 2,354.32 to 2,440.32 86.0       107.5
+VSS_N50 2,445.32 to 2,505.32 2,260.32 to 2,346.32 95.8       119.7
+VDD_N90 4,327.58 to 4,387.58 2,354.32 to 2,440.32 89.3       111.6
+VSS_N90 4,397.58 to 4,457.58 2,260.32 to 2,346.32 89.4       111.8
 VDD_S30 1,399.19 to 1,459.19 0.00 to 86.00        58.1       72.6
-VSS_S30 1,469.19 to 1,529.19 0.00 to 86.00        58.3       72.9
-VDD_S70 3,351.45 to 3,411.45 0.00 to 86.00        64.1       80.1
-VSS_S70 3,421.45 to 3,481.45 0.00 to 86.00        50.7       63.4
+VSS_S30 1,469.19 to 1,529.19 0.00 to 86.00        58.3       72.8
+VDD_S70 3,351.45 to 3,411.45 0.00 to 86.00        64.2       80.3
+VSS_S70 3,421.45 to 3,481.45 0.00 to 86.00        50.8       63.5
 ======= ==================== ==================== ========== ===========
 
 The currents are those of the top's sign-off analysis of |pad_run| at the
-sustained workload (463.0 mW), printed by ``make handoff-pad-currents``, which
-checks that each net's five pads carry the analysis' whole 385.8 mA within 1%
-(386.2 mA on VDD, 386.3 mA on VSS).
+sustained workload (464.0 mW), printed by ``make handoff-pad-currents``, which
+checks that each net's five pads carry the analysis' whole 386.7 mA within 1%
+(386.5 mA on each net).
 They rest on the sign-off's typical-corner power of one bench workload and are
 estimates of the chip's current.
 
-.. |pad_run| replace:: noumea_dle-route-4 with its ECO
+.. |pad_run| replace:: noumea_dle-route-6 with its ECO
 
 The x positions of the pads are fixed by the tap positions. Take the pad
 rectangles from the abstract of the release that you integrate.
@@ -296,7 +296,7 @@ obstruction, so you can route TopMetal2 anywhere over it. TopMetal1 is
 obstructed everywhere except on the ten pads, and you must land TopVia2 on
 the pads alone. Each pad must take its current at 1.25 times the workload
 within 70% of the technology's DC limits. Size every pad for the busiest
-one, VSS_N50 at 119.6 mA. At 10 mA a TopVia2 cut and 16 mA/um of TopMetal2
+one, VSS_N50 at 119.7 mA. At 10 mA a TopVia2 cut and 16 mA/um of TopMetal2
 this needs at least 18 TopVia2 cuts on each pad and at least 10.7 um of
 TopMetal2 width into it. Both nets must reach every pad. A pad left open moves its current onto
 the other pads of its net and voids the block's IR analysis.
@@ -338,18 +338,18 @@ inputs                               gate area (um2)  diode
 Inside the block the partition pins connect only to the top's own wires. Each
 of the partition's 443 inputs has an ``sg13g2_antennanp`` diode at its pin,
 and the partition's abstract carries the antenna areas of every signal pin, so
-the top's antenna check sees what lies behind each pin. Each of the 222 nets
+the top's antenna check sees what lies behind each pin. Each of the 223 nets
 from a partition output to top gates also has a diode, beside its first top
 gate, added by the top's timing ECO. Inside the partition, each SRAM input
 whose net would reach a cumulative ratio above 200 with the SRAM pin's own
 metal counted gets a diode beside its pin, added by the partition's ECO (two
 inputs). A stricter run of the kit's antenna deck on the top's GDS
 (``make antenna-strict``, on |antenna_strict_run|), which counts a diode only
-where it sits on the net, reports six markers at ratios of 200.3 to 208.4,
+where it sits on the net, reports four markers at ratios of 200.4 to 200.9,
 none above the 220 that may stand against the limit of 200. The kit's own
 deck passes every net.
 
-.. |antenna_strict_run| replace:: noumea_dle-route-5 with its ECO, in the run of ``make signoff`` from a clean checkout of commit 75ef1a7
+.. |antenna_strict_run| replace:: noumea_dle-route-6 with its ECO, in the run of ``make signoff`` from a clean checkout of commit 56d4cfa
 
 Modes and scan
 ==============

@@ -295,6 +295,16 @@ and all three corners.
      - 0 (sign-off)
      - 37,373
      - 627,456
+   * - noumea_dle-route-6
+     - 56d4cfa
+     - stored screen words cleared at the core reset, derated partition views; top flow and one-round ECO from an empty build folder, then ``make signoff THREADS=8`` in a clean clone: whole sign-off of each level (PASS), every own check passing, flat timing on the sign-off's RC corners
+     - +0.108
+     - 0.00
+     - +0.019 (shift, fast)
+     - 0
+     - 0 (sign-off)
+     - 37,055
+     - 625,034
 
 The records below give the cause and the fix behind each change.
 
@@ -325,3 +335,7 @@ The records below give the cause and the fix behind each change.
   address input, the partition ECO's diodes at SRAM inputs, the first
   ``make signoff`` in a clean clone that ran to its end, and the
   ``make signoff`` from an empty build/ that repeated it.
+- noumea_dle-route-6.rst: the stored screen words cleared at the core reset
+  and the first slot after the release read, the partition views with their
+  derated margins, flat timing on the sign-off's parasitics of each corner,
+  and the ``make signoff`` that signed them off.

@@ -19,16 +19,16 @@ noumea_dle,bench_composite_samples_per_cycle,1
 noumea_dle,bench_latency_cycles,23
 noumea_dle,bench_phase_error_mrad,0.2588
 noumea_dle,bench_sustained_start_ns,30499.8
-noumea_dle,cell_area_um2,627456
+noumea_dle,cell_area_um2,625034
 noumea_dle,core_area_um2,1.17401e+07
 noumea_dle,die_area_um2,1.19103e+07
 noumea_dle,excepted_endpoints,410
 noumea_dle,exceptions,16
-noumea_dle,hold_slack_ns,0.047447
+noumea_dle,hold_slack_ns,0.019281
 noumea_dle,max_delays_ns,8.5
 noumea_dle,period_ns,8.5106
-noumea_dle,power_mw,463.482
-noumea_dle,setup_slack_ns,0.151479
-noumea_dle,synth_cells,36345
-noumea_dle,timed_endpoints,26320
-noumea_dle,wire_length_um,3.30695e+06
+noumea_dle,power_mw,463.833
+noumea_dle,setup_slack_ns,0.10784
+noumea_dle,synth_cells,36353
+noumea_dle,timed_endpoints,26976
+noumea_dle,wire_length_um,3.30267e+06

@@ -2,47 +2,56 @@
 
 Noumea-DLE is the delay and phase emulator block of a deep-space network test set. It presents a station receiver with up to four spacecraft in one antenna beam: each of four 32-bit sample streams (16-bit I and Q, one sample per cycle) gets its own residual differential delay of 0 to 16 us and its own carrier phase, both following cubic polynomials stepped every sample, and the four are summed into one composite stream. It is built in IHP SG13G2 at 117.5 MHz as four hardened `dle_source` partitions (ring buffer over four two-port SRAMs, delay and phase accumulators, cubic Farrow interpolator, phase rotator) under the top level `noumea_dle` (shadow registers with an epoch commit, two phase-screen SRAMs and their interpolators, the combiner and an APB4 register file).
 
-![noumea_dle-route-5 as routed, before its ECO (the same routed database as route-4): four partitions along the south edge, the band with the screen SRAMs along the north](runs/noumea_dle_routed.png)
+![noumea_dle-route-6 as routed, before its ECO: four partitions along the south edge, the band with the screen SRAMs along the north](runs/noumea_dle_routed.png)
 
 The documents are in doc/: the specification (doc/specification.rst), the ports and registers (doc/interface.rst), the design review table (doc/design_review.rst) and integration notes (doc/integration.rst). The runs that decided something are recorded in runs/.
 
 ## Status
 
-Both levels sign off, and every own check passes, in one `make signoff THREADS=8` from an empty build/ in a clean clone of commit 33eee14 outside the project's folder (10,492 s, exit 0; its flow inputs are those of 75ef1a7, and the commits after 75ef1a7 change records and documents only). That run rebuilt the databases, figures and checks of the earlier `make signoff` on 75ef1a7 (release 1.4 below), whose build/ held the partition's routed database made just before: the same hashes of both levels' routed and ECO databases, and the same figures, except for one mutant of the top (below). The figures below come from both runs. Commit 4cec759 then added the bench run `reset_words` (test and bench files only), and whole `signoff run`s of both levels with the new bench, on that run's build, gave SIGNOFF PASS again with the same figures (dle_source 28 passed, noumea_dle 29 passed). The partition, dle_source-route-6 with the ECO stage of 75ef1a7 (which now also puts a diode at each SRAM input that the strict antenna deck would mark), ends SIGNOFF PASS in the run's whole `signoff run` with `--record` (28 passed) and in `signoff run --release` (29 passed). The top, noumea_dle-route-5, whose flow and two-round timing ECO rebuilt databases identical to route-4's (the same hashes of the routed and the ECO's 6_final.odb and of the ECO's netlist), ends SIGNOFF PASS in its whole run with `--record` (29 passed) and in `signoff run --release` (30 passed). The strict antenna count, which failed on route-4, now passes: six gates marked at 200.3 to 208.4, none above the 220 allowed. The lock is not compared outside the project's folder; `signoff run --only lock` in the project's checkout covers it. The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist and parasitics under each instance. Unless a row says otherwise, figures are those of this run (record runs/noumea_dle-route-5.rst; the partition's flow is described in runs/dle_source-route-6.rst and the top's in runs/noumea_dle-route-4.rst).
+Both levels sign off, and every own check passes, in one `make signoff THREADS=8` in a clean clone of commit 56d4cfa outside the project's folder (6,520 s, exit 0). Its build/ held both levels' flows, the partition's ECO and views, and the top's ECO, made just before from an empty build folder at the same flow inputs; the run kept the flows and the partition's ECO by their stamps, wrote the views again with the same content, ran the top's ECO again with the same figures, and ran every sign-off and own check. This layout carries the RTL change that clears the stored screen words at the core reset and reads the first slot after the release, the partition views with their derated input margins, and flat timing on the sign-off's parasitics of each corner (record runs/noumea_dle-route-6.rst). The partition, rebuilt from nothing, has route-6's figures. The top is noumea_dle-route-6 with its one-round ECO. Each level's whole `signoff run` with `--record` ends SIGNOFF PASS: dle_source 28 passed, noumea_dle 29 passed. `signoff run --release` was not run on this build. The lock is not compared outside the project's folder; `signoff run --only lock` in the project's checkout covers it. The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist under each instance and reads each level's sign-off SPEF, maximum RC at slow and minimum RC at fast. Unless a row says otherwise, figures are those of this run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | composite samples per cycle, sustained run | at least 1.0 | 1.0 | bench `workload` |
 | latency at zero delay, identical for all four sources | at most 24 cycles | 23, all four equal | bench `latency` |
 | phase between any two sources against the reference model | at most 0.5 mrad | 0.2588 mrad | bench `phase` |
-| coverage, lines and branches | at least 90% | top 99.6% and 98.7%, partition 99.2% and 98.7% | signoff coverage |
-| top mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in every run. The survivors 17, 23, 30 and 101 are argued in the specification's test plan. When the sign-off's equivalence analysis finishes in time, it sets mutant 17 aside and draws mutant 31 (`u_plasma.tag3_valid` never reset) instead, as in the run from an empty build/; the run `reset_words` now catches 31 on the sign-off's instrumented netlist. The sign-off run with the new bench left 17 a survivor, so it did not draw 31 | signoff mutants, noumea_dle-route-5 |
+| coverage, lines and branches | at least 90% | top 99.6% and 98.8%, partition 99.2% and 98.7% | signoff coverage |
+| top mutants | 26 of 30, 14 of 20 | 26 of 30 (at the bar) and 19 of 20. The survivors 17, 20, 23, 30 and 101 are argued in the specification's test plan as mutants that no port can show; 20 (`screen_phase` never reset) is new with the cleared screen words. When the sign-off's equivalence analysis sets 17 aside, it draws 31 (a screen memory's third read tag never reset), which the test plan argues as well | signoff mutants, noumea_dle-route-6 |
 | partition mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, dle_source-route-6 with its ECO |
-| partition setup at slow, 5% OCV | slack at least 0 | +0.636 ns (+0.637 ns before the SRAM input diodes) | signoff slack, dle_source-route-6 with its ECO |
-| partition hold, every mode and corner | slack at least 0 | +0.144 ns (func, fast; -0.004 ns before its ECO) | signoff slack, dle_source-route-6 with its ECO |
-| partition clock | slew at most 150 ps at typical | 25.8 ps (131.2 ps in route-5); skew 0.154 ns, port register skew 0.051 ns at slow | signoff clocks, dle_source-route-6 with its ECO |
-| top setup at slow, on the partition's views | slack at least 0 | +0.151 ns (-1.547 ns before the ECO) | signoff slack, noumea_dle-route-5 |
-| top hold, every mode and corner | slack at least 0 | +0.047 ns (shift, fast; -0.027 ns before the ECO), func +0.099 ns (fast) | signoff slack, noumea_dle-route-5 |
-| flat setup and hold, slow and fast, both modes | slack at least 0 | func: setup +0.467 ns (slow), hold +0.096 ns (fast); shift: hold +0.205 ns (slow), +0.059 ns (fast) | `make flat-timing`, noumea_dle-route-5 |
-| clock insertion to every flop and SRAM, flat | at most 5.1 ns | 3.629 ns slow, 1.732 ns fast | `make flat-timing`, noumea_dle-route-5 |
-| clock skew, flat, earliest early to latest late arrival | within 0.7 ns | 0.634 ns slow (0.849 ns with route-3 and ECO 3), 0.351 ns fast | `make flat-timing`, noumea_dle-route-5 |
+| partition setup at slow, 5% OCV | slack at least 0 | +0.636 ns | signoff slack, dle_source-route-6 with its ECO |
+| partition hold, every mode and corner | slack at least 0 | +0.144 ns (func, fast) | signoff slack, dle_source-route-6 with its ECO |
+| partition clock | slew at most 150 ps at typical | 25.8 ps; skew 0.154 ns, port register skew 0.051 ns at slow | signoff clocks, dle_source-route-6 with its ECO |
+| top setup at slow, on the partition's derated views | slack at least 0 | +0.108 ns, the register bridge's read select to its response register (-0.386 ns before the ECO) | signoff slack, noumea_dle-route-6 |
+| top hold, every mode and corner | slack at least 0 | +0.019 ns (shift, fast; -0.036 ns before the ECO), func +0.049 ns (fast) | signoff slack, noumea_dle-route-6 |
+| flat setup and hold, slow and fast, both modes, on the sign-off's RC corners | slack at least 0 | func: setup +0.108 ns (slow), hold +0.049 ns (fast); shift: hold +0.145 ns (slow), +0.016 ns (fast) | `make flat-timing`, noumea_dle-route-6 |
+| clock insertion to every flop and SRAM, flat | at most 5.1 ns | 3.680 ns slow, 1.662 ns fast | `make flat-timing`, noumea_dle-route-6 |
+| clock skew, flat, earliest early to latest late arrival | within 0.7 ns | 0.624 ns slow, 0.308 ns fast; the partition alone 0.396 ns at slow | `make flat-timing`, noumea_dle-route-6 |
 | partition static drop at the workload | 0.35% | 0.19% | signoff ir, dle_source-route-6 with its ECO |
-| top static drop at the workload, from the ten pads | 1.25% | 0.91% VDD, 0.77% VSS | signoff ir, noumea_dle-route-5 |
-| static drop at 1.25 times, flat, both levels added | 2.0% | 1.243% VDD, 1.121% VSS; top 1.113% / 0.961% (1.5625%), partition 0.274% / 0.295% (0.4375%) | `make ir-maps`, noumea_dle-route-5 |
-| supply current density at 1.25 times, flat | under 70% of the DC limits | at most 72% of that allowance (the top's Metal1 on VSS, 0.505 mA/um); partition Metal5 at most 64%; the earlier "at most 64%" left out the top's Metal1 | `make ir-maps`, noumea_dle-route-5 |
-| pad current at 1.25 times, busiest pad | | 119.6 mA (VSS_N50); the pads carry 386.2 mA (VDD) and 386.3 mA (VSS) of the 385.8 mA that the analysis' 463.0 mW draws | `make handoff-pad-currents`, noumea_dle-route-5 |
+| top static drop at the workload, from the ten pads | 1.25% | 0.91% VDD, 0.77% VSS | signoff ir, noumea_dle-route-6 |
+| static drop at 1.25 times, flat, both levels added | 2.0% | 1.242% VDD, 1.120% VSS; top 1.112% / 0.961% (1.5625%), partition 0.273% / 0.295% (0.4375%) | `make ir-maps`, noumea_dle-route-6 |
+| supply current density at 1.25 times, flat | under 70% of the DC limits | at most 64% of that allowance (the partition's Metal5 on VSS); the top's own layers at most 60% (Metal1 on VSS) | `make ir-maps`, noumea_dle-route-6 |
+| pad current at 1.25 times, busiest pad | | 119.7 mA (VSS_N50); the pads carry 386.5 mA (VDD) and 386.5 mA (VSS) of the 386.7 mA that the analysis' 464.0 mW draws | `make handoff-pad-currents`, noumea_dle-route-6 |
 | DRC and LVS, partition | clean | clean | signoff drc, lvs, dle_source-route-6 with its ECO |
-| DRC and LVS, top | clean | clean (DRC: no marker; density is not checked) | signoff drc, lvs, noumea_dle-route-5 |
-| antennas, strict deck on the top's GDS | no gate above ratio 220 | 6 markers at 200.3 to 208.4, none above 220 (route-4: two at 234.1, inside a partition SRAM) | `make antenna-strict`, noumea_dle-route-5 |
+| DRC and LVS, top | clean | clean (DRC: no marker; density is not checked) | signoff drc, lvs, noumea_dle-route-6 |
+| antennas, strict deck on the top's GDS | no gate above ratio 220 | 4 markers at 200.4 to 200.9, none above 220 | `make antenna-strict`, noumea_dle-route-6 |
 | outline | 2:1, die area goals | 4,880.64 x 2,440.32 um (11.91 mm2 of 11.92), partition 1,200.00 x 1,799.28 um (2.159 mm2 of 2.160) | `make check-floorplan-top`, signoff goals |
 | partition utilization at the start | 53% | 53.1% | `make check-floorplan-source` |
 | channels between partitions | at most 25 um | 20.16 um | `make check-floorplan-top` |
 | scan chains, shift simulation on the final netlists | every chain shifts | 21 chains at the top, 4 in the partition, all pass | `make scan-shift`, on both ECOs' netlists |
 | control outputs after reset, four-state simulation | none unknown | 24 at the top and 6 in the partition, all known after reset | `make four-state`, on both ECOs' netlists |
-| power at the sustained workload | | partition 101.92 mW each, top 463.48 mW (55.81 mW of its own cells and SRAMs and 4 x 101.92 mW) with its partitions | signoff power |
-| cells | 81,000 planned | 37,373 placed in the top and 45,445 in each partition (169,511 logic cells over all levels) | signoff placement |
+| power at the sustained workload | | partition 101.92 mW each, top 463.83 mW (56.16 mW of its own cells and SRAMs and 4 x 101.92 mW) with its partitions | signoff power |
+| cells | 81,000 planned | 37,055 placed in the top and 45,445 in each partition (169,516 logic cells over all levels) | signoff placement |
 
 `PSI_COUNT` is 2, the value whose top cell count came nearest the planned 13,000. The plan's cell counts were first estimates, and the specification records the counts and the choice.
+
+## Release 1.5
+
+Release 1.5 is tagged `v1.5` on the commit that records it; its figures come from commit 56d4cfa. Both levels sign off and every own check passes.
+
+- A core reset alone now clears each source's stored screen words and entries, and the screen SRAMs read in the first slot after the release, so the screen words from before the reset no longer reach the output. The bench run `reset_words` times the release and the enabling write from the clock edges it sees and fails on the RTL before the change (record runs/noumea_dle-route-6.rst).
+- The partition's timing views carry their derated setup and hold margins at all 440 inputs, and the top's flow, ECO and sign-off read them.
+- The flat runs read each level's sign-off SPEF of the corner being timed; the flat skew is 0.624 ns at slow on maximum RC.
+- The specification states the screen slope bound for the 0.5 mrad limit at each pierce rate, derived on the cycle model (`make screen-bound`), and the documents correct the screen access wait states, the sine and cosine bound, and five places that left the reader to guess.
 
 ## Release 1.4
 
@@ -71,26 +80,27 @@ Release 1.0 is tagged `v1.0` (commit 0d49ca0). Its note, as it stood: the partit
 
 ## Closed
 
-- Specification, interface, review table (rows R1 to R13, C1 to C5, D1 to D4 and G1 to G5) and reference model; RTL of both levels at full size, frozen at be5154e with two listed changes after it.
+- Specification, interface, review table (rows R1 to R13, C1 to C5, D1 to D4 and G1 to G5) and reference model; RTL of both levels at full size, frozen at be5154e with listed changes after it, the last of them the screen memories' reset (3366567).
 - The power grid: full-width north bars of both nets with Metal5 bridges, south bars to the channels, `u_source2` mirrored so that both south taps lie over SRAM columns. Flat maps at 1.25 times meet every drop share and current limit on the routed top.
-- The partition signs off (SIGNOFF PASS), with its leaves fed past the SRAMs (worst clock slew 25.8 ps at typical), diodes and antenna figures at its inputs, chains ending on registers that reset clears, timing views that match its routed clock arrival within 1 ps, each written with its corner alone, and a scripted ECO stage that repairs the routed partition's last slew, capacitance and hold misses on sign-off's extraction and puts a diode at each SRAM input that the strict antenna deck would mark (records runs/dle_source-route-6.rst and runs/noumea_dle-route-5.rst).
-- The top signs off (SIGNOFF PASS). Its scripted timing ECO, on sign-off's own extraction, balances the clock tree across the hierarchy, repairs setup and hold in the func mode, puts a delay cell in front of each shift-mode hold miss that the func mode does not time, and a diode on each net from a partition to top gates, in rounds until no timing is worse than before it (records runs/noumea_dle-eco-2.rst, runs/noumea_dle-eco-3.rst and runs/noumea_dle-route-4.rst); route-5 rebuilt it identically.
-- Flat timing in both modes at slow and fast: setup, hold, insertion (3.629 ns) and skew (0.634 ns at slow against 0.7 ns, after four attempts: 0.784, 1.063, 0.849 and 0.634 ns); the pad currents, which add up to the analysis' total.
+- The partition signs off (SIGNOFF PASS), with its leaves fed past the SRAMs (worst clock slew 25.8 ps at typical), diodes and antenna figures at its inputs, chains ending on registers that reset clears, timing views that match its routed clock arrival within 1 ps and carry its derated input margins, each written with its corner alone, and a scripted ECO stage that repairs the routed partition's last slew, capacitance and hold misses on sign-off's extraction and puts a diode at each SRAM input that the strict antenna deck would mark (records runs/dle_source-route-6.rst and runs/noumea_dle-route-5.rst).
+- The top signs off (SIGNOFF PASS). Its scripted timing ECO, on sign-off's own extraction, balances the clock tree across the hierarchy, repairs setup and hold in the func mode, puts a delay cell in front of each shift-mode hold miss that the func mode does not time, and a diode on each net from a partition to top gates, in rounds until no timing is worse than before it (records runs/noumea_dle-eco-2.rst, runs/noumea_dle-eco-3.rst, runs/noumea_dle-route-4.rst and runs/noumea_dle-route-6.rst).
+- Screen words from before a core reset: cleared, with the first slot after the release read, and held by the bench run `reset_words` (runs/noumea_dle-route-6.rst).
+- Flat timing in both modes at slow and fast on the sign-off's maximum and minimum RC: setup, hold, insertion (3.680 ns) and skew (0.624 ns at slow against 0.7 ns); the pad currents, which add up to the analysis' total.
 - Scan shift and four-state simulation at both levels, on both ECOs' netlists.
-- The strict antenna count on the top's GDS: no gate above 220 (route-5).
-- One `make signoff` on 75ef1a7 in a clean clone, which ran to its end with SIGNOFF PASS at both levels and every own check passing (the partition's flow made just before in that clone, as above).
-- `make signoff` from an empty build/ (clean clone of 33eee14): 10,492 s, exit 0, SIGNOFF PASS at both levels and every own check passing, with databases identical to the run on 75ef1a7 (record runs/noumea_dle-route-5.rst).
-- `make signoff` and `make handoff` start no flow and no ECO whose inputs are unchanged, and rewrite no GDS that sign-off has judged.
+- The strict antenna count on the top's GDS: no gate above 220.
+- `make signoff` from an empty build/ (clean clone of 33eee14, release 1.4's layout): 10,492 s, exit 0, SIGNOFF PASS at both levels and every own check passing (record runs/noumea_dle-route-5.rst). The layout of this release was built from an empty build folder in steps and then signed off by one `make signoff` in a clean clone, as the status says.
+- `make signoff` and `make handoff` start no flow and no partition ECO whose inputs are unchanged, and rewrite no GDS that sign-off has judged. The top's ECO runs again in every `make signoff` (13 minutes) and gives the same figures.
 
 ## Open
 
-Every sign-off check passes at both levels, so signoff/pending has no row left and is removed. The own-check misses and weaknesses are these.
+Every sign-off check passes at both levels, so signoff/pending has no row. The own-check misses and weaknesses are these.
 
-- The epoch control's shadow-write gating net still crosses the band; it has 0.151 ns of setup margin at slow, and registering it beside each bank remains an RTL change not made.
-- After a core reset alone, each screen memory keeps its stored word and entry for each source from before the reset, while the reference model clears them; the specification says neither. A directed simulation probe, the `reset_words` stimulus with its cut write aimed at a register so that no screen access takes source 0's slot, turns the troposphere on at edge r+12 of the release (the first that a write can reach). The design then shows a screen phase of -9000 for two samples where the model gives 0. The probe was run by hand and is not among the bench runs. The fix, a per-source valid bit for the stored words that the core reset clears, is an RTL change not made.
-- `reset_words` rests on the bench's fixed clock phases: its slot alignment and the pclk edge after the release have margins of about 1 ns, found by simulation, which the generator cannot check. It covers the lost reset in `u_plasma` only; the same mutant in `u_tropo` would not be caught.
-- The strict deck still marks six gates at ratios of 200.3 to 208.4, above the kit's limit of 200 and within the 220 that the project allows; the ECO's SRAM-input estimate covers only SRAM inputs, and other gates rest on OpenROAD's check and the strict count.
-- The partition's ECO judges SRAM inputs with OpenROAD's antenna check plus the SRAM LEF's pin figures, an estimate: on route-6 it read 232.8 and 209.1 where the strict deck read 234.1 and 210.3.
+- The top's mutant score is at its bar: 26 of 30. Every survivor is argued in the specification's test plan as a mutant that no port can show, so a draw that adds one more such mutant would fail the sign-off.
+- With `PSI_COUNT` = 2, the cleared screen words never reach a port: the fixed RTL without their reset still passes every bench run, so only the read in the first slot after the release is held by a test. `reset_words` still relies on the bench's fixed clock phases for the slot that its cut plasma write takes (its failure on the RTL before the change does not), and that an access one `pclk` cycle before edge r+12 is refused was shown only in a scratch run.
+- The top's worst setup path, the register bridge's read select to its response register, has 0.108 ns of margin at slow, and the shift-mode hold at fast 0.019 ns. The epoch control's shadow-write gating net still crosses the band; registering it beside each bank remains an RTL change not made.
+- The strict deck still marks four gates at ratios of 200.4 to 200.9, above the kit's limit of 200 and within the 220 that the project allows; the partition ECO's SRAM-input figure is an estimate (OpenROAD's antenna check plus the SRAM LEF's pin figures), and other gates rest on OpenROAD's check and the strict count.
+- The screen slope bounds come from model runs over two kinds of screen and three plasma weights, not from a proof, and they use the whole phase limit.
+- `signoff run --release` was not run on this layout.
 
 ## Building
 
