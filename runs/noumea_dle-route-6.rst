@@ -68,7 +68,9 @@ Flat timing at the sign-off's RC corners
 The flat runs read one SPEF a level, extracted with the platform's nominal RC
 rules, at both corners. They now read each level's sign-off SPEF of the
 corner being timed, maximum RC at slow and minimum RC at fast (a29549b), and
-the check of the whole block runs after the top's sign-off. On the partition
+the check of the whole block runs after the top's sign-off. The kit's RC
+rules are nominal only, and the sign-off's maximum and minimum RC scale their
+capacitance by 1.12 and 0.88, as its note says. On the partition
 alone the flat run now gives the sign-off's own setup slack to the
 picosecond (+0.636 ns) and a skew of 0.396 ns at slow (0.382 ns on the
 nominal SPEF in route-5).
@@ -164,10 +166,16 @@ The run took 6,520 s (1 h 49 min) and ended with::
   signoff: dle_source PASS
   signoff: noumea_dle PASS
 
+``signoff run --release`` of each level on the same build, from the
+project's checkout at 93c1c1b with its own output folders, compared the
+renewed runs/signoff.csv as well::
+
+  SIGNOFF PASS dle_source: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS noumea_dle: 31 passed; not applicable: frozen, rebuilt, faults
+
 What was not run: ``make signoff`` from an empty build/ on this commit (the
 flows were built from an empty folder in the steps above, and the clean
-clone's run kept them by their stamps), and ``signoff run --release`` on this
-layout.
+clone's run kept them by their stamps).
 
 The screen slope bound
 ----------------------

@@ -8,7 +8,7 @@ The documents are in doc/: the specification (doc/specification.rst), the ports 
 
 ## Status
 
-Both levels sign off, and every own check passes, in one `make signoff THREADS=8` in a clean clone of commit 56d4cfa outside the project's folder (6,520 s, exit 0). Its build/ held both levels' flows, the partition's ECO and views, and the top's ECO, made just before from an empty build folder at the same flow inputs; the run kept the flows and the partition's ECO by their stamps, wrote the views again with the same content, ran the top's ECO again with the same figures, and ran every sign-off and own check. This layout carries the RTL change that clears the stored screen words at the core reset and reads the first slot after the release, the partition views with their derated input margins, and flat timing on the sign-off's parasitics of each corner (record runs/noumea_dle-route-6.rst). The partition, rebuilt from nothing, has route-6's figures. The top is noumea_dle-route-6 with its one-round ECO. Each level's whole `signoff run` with `--record` ends SIGNOFF PASS: dle_source 28 passed, noumea_dle 29 passed. `signoff run --release` was not run on this build. The lock is not compared outside the project's folder; `signoff run --only lock` in the project's checkout covers it. The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist under each instance and reads each level's sign-off SPEF, maximum RC at slow and minimum RC at fast. Unless a row says otherwise, figures are those of this run.
+Both levels sign off, and every own check passes, in one `make signoff THREADS=8` in a clean clone of commit 56d4cfa outside the project's folder (6,520 s, exit 0). Its build/ held both levels' flows, the partition's ECO and views, and the top's ECO, made just before from an empty build folder at the same flow inputs; the run kept the flows and the partition's ECO by their stamps, wrote the views again with the same content, ran the top's ECO again with the same figures, and ran every sign-off and own check. This layout carries the RTL change that clears the stored screen words at the core reset and reads the first slot after the release, the partition views with their derated input margins, and flat timing on the sign-off's parasitics of each corner (record runs/noumea_dle-route-6.rst). The partition, rebuilt from nothing, has route-6's figures. The top is noumea_dle-route-6 with its one-round ECO. Each level's whole `signoff run` with `--record` ends SIGNOFF PASS: dle_source 28 passed, noumea_dle 29 passed. `signoff run --release` on the same build, from the project's checkout with its own output folders, ends SIGNOFF PASS as well: dle_source 30 passed, noumea_dle 31 passed (the `record` check compares the committed runs/signoff.csv, 18 and 19 items). The lock is not compared outside the project's folder; `signoff run --only lock` in the project's checkout covers it. The top is timed with the partition's Liberty views; the flat rows come from `make flat-timing`, which links the partition's netlist under each instance and reads each level's sign-off SPEF, maximum RC at slow and minimum RC at fast. Unless a row says otherwise, figures are those of this run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -100,7 +100,6 @@ Every sign-off check passes at both levels, so signoff/pending has no row. The o
 - The top's worst setup path, the register bridge's read select to its response register, has 0.108 ns of margin at slow, and the shift-mode hold at fast 0.019 ns. The epoch control's shadow-write gating net still crosses the band; registering it beside each bank remains an RTL change not made.
 - The strict deck still marks four gates at ratios of 200.4 to 200.9, above the kit's limit of 200 and within the 220 that the project allows; the partition ECO's SRAM-input figure is an estimate (OpenROAD's antenna check plus the SRAM LEF's pin figures), and other gates rest on OpenROAD's check and the strict count.
 - The screen slope bounds come from model runs over two kinds of screen and three plasma weights, not from a proof, and they use the whole phase limit.
-- `signoff run --release` was not run on this layout.
 
 ## Building
 
@@ -114,7 +113,8 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make dle_source-final`, `make noumea_dle-final` | each level's flow to GDS; a level's flow runs only when the content of its inputs differs from the stamp in build/LEVEL/stamps that its last complete run left, and then from an empty level folder |
 | `make dle_source-eco`, `make noumea_dle-eco` | the ECO on each routed level, on sign-off's extraction, written as the flow's eco variant that sign-off and the own checks read; the partition's runs only when its routed database, script or constraints changed, the top's in rounds until its check finds no timing worse than before it |
 | `make dle_source-final-views` | the partition's abstract LEF with antenna areas and Liberty (slow, typ, fast) on sign-off's parasitics, one corner a session, with the latency and abstract checks; the hand-off reads them through `dle_source-final-views-current`, which makes them only when their inputs changed |
-| `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-maps`, `make antenna-strict`, `make handoff-pad-currents` | the own checks on the final netlists and databases, each with a `-selftest` target that shows it failing on a bad input |
+| `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-maps`, `make antenna-strict`, `make handoff-pad-currents` | the own checks on the final netlists and databases, each with a `-selftest` target that shows it failing on a bad input; the flat timing reads each level's sign-off parasitics, so it runs after the levels' sign-off |
 | `make grid-rebuild` | the grid alone rebuilt on a routed top, to judge a grid change with `make ir-maps-flat` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, each read back |
 | `make cases`, `make cases-check` | regenerate tests/cases from the models, or compare |
+| `make screen-bound` | the largest screen slope at each pierce rate that keeps the phase limit, on the cycle model against the reference model (the specification's table), in build/screen_bound.txt |
