@@ -23,15 +23,18 @@ cases-check:
 	diff -r tests/cases build/cases
 	@echo "cases-check: committed cases match the generator"
 
-# Find the largest screen slope at each pierce rate that keeps the phase limit, on the cycle model
+# Derive the largest screen slope at each pierce rate that keeps the phase limit, from the cycle
+# model's timing with the rounding added in full, and run each bound on the cycle model; then
+# show that the model run fails on a slope far above its bound (72 at 2^15, for any screen)
 .PHONY: screen-bound
 screen-bound:
 	mkdir -p build
 	set -o pipefail; $(PYTHON) tests/screen_bound.py --jobs $(THREADS) | tee build/screen_bound.txt
-	for weight in 8192 16384; do \
-	  set -o pipefail; $(PYTHON) tests/screen_bound.py --jobs $(THREADS) --rates 15 --weights $$weight \
-	    | tee -a build/screen_bound.txt || exit 1; \
-	done
+	$(PYTHON) tests/screen_bound.py --check any,72,15,0 --psi-counts 2 > build/screen_bound_above.txt; \
+	  status=$$?; cat build/screen_bound_above.txt | tee -a build/screen_bound.txt; \
+	  if [ $$status -eq 1 ] && grep -q "^screen_bound: FAIL any screens, slope 72 " build/screen_bound_above.txt; then \
+	    echo "screen-bound: the model run fails above the bound, as it should" | tee -a build/screen_bound.txt; \
+	  else echo "screen-bound: FAIL the model run at slope 72 did not fail on the limit"; exit 1; fi
 
 # Run the bench on both levels
 bench:

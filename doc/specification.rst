@@ -435,34 +435,36 @@ the combined slope per entry (the troposphere's slope plus ``PLASMA_WEIGHT``
 times the plasma's) and with the change of slope from one entry to the next.
 The phase limit of 0.5 mrad between any two sources holds for a combined
 slope, in 2^-16 turn per entry, up to the bound in the table below. The
-bounds come from the cycle model with ``PSI_COUNT`` = 2 against the reference
-model (``make screen-bound``), with ``PLASMA_WEIGHT`` of 0, 0.5 and 1.0, a
-constant phase polynomial, and sources that move in opposite directions
-across the steepest entries. The bound for any screen is that of a screen
-whose slope turns at every entry, the worst case for a given slope. A smooth
-screen is one that bends no more sharply than a sine of two periods over the
-512 entries.
+bounds hold for ``PLASMA_WEIGHT`` from 0 to 1.0 and ``PSI_COUNT`` of 2, 3 or
+4, at every start position and slot phase, outside the holds after an epoch
+that moves a pierce point, with constant phase polynomials, a DC input of
+amplitude 30,000 and no APB access to a screen memory. The bound for any
+screen is that of a screen whose slope turns at every entry, the worst case
+for a given slope. A smooth screen is one whose combined slope changes from
+one entry to the next by at most 2.45% of the bound (4 pi / 512, the largest
+change of a sine of two periods over the 512 entries whose steepest slope is
+the bound). ``make screen-bound`` derives the bounds from the cycle model's
+timing and adds the largest rounding of the interpolators and the rotator in
+full, so they are safe rather than typical.
 
-================== ============ ============================================
+================== ============ =============
 ``PIERCE_RATE``    any screen   smooth screen
-================== ============ ============================================
-2^12 (1/2048)      524          every slope that the words can hold
-2^13               288          every slope that the words can hold
-2^14               152          726
-2^15 (1/256)       72           364
-2^16               44           182
-2^17               16           93
-2^18               8            42
-2^19               4            20
-2^20 (1/8)         none         4
-================== ============ ============================================
+================== ============ =============
+2^12 (1/2048)      102          1129
+2^13               51           620
+2^14               25           318
+2^15 (1/256)       12           163
+2^16               6            82
+2^17               3            41
+2^18               1            20
+2^19               none         10
+2^20 (1/8)         none         5
+================== ============ =============
 
-The plasma term is rounded before it is weighted, so a weight above 1.0
-scales its rounding error. At 2^15 the smooth bound falls to 234 at a weight
-of 2.0, and from 4.0 up the rounding alone can exceed the limit once the
-plasma screen has any slope. The bounds use the whole limit, so keep the
-pierce rate at or below 2^15 and the combined slope well inside its bound,
-so that the screens leave most of the limit to the polynomials.
+Above a weight of 1.0 the weight scales the plasma term's rounding, and the
+table does not apply. The bounds use the whole limit, so keep the pierce
+rate at or below 2^15 and the combined slope well inside its bound, so that
+the screens leave most of the limit to the polynomials.
 
 Clocks
 ======

@@ -44,14 +44,15 @@ Both levels sign off, and every own check passes, in one `make signoff THREADS=8
 
 `PSI_COUNT` is 2, the value whose top cell count came nearest the planned 13,000. The plan's cell counts were first estimates, and the specification records the counts and the choice.
 
+## Release 1.6
+
+Release 1.6 changes the specification's screen slope table, its tool and nothing else; the layout, sign-off and own-check figures are release 1.5's, from commit 56d4cfa. Both levels sign off and every own check passes.
+
+- The table's bounds hold at the worst start position and slot phase, for `PLASMA_WEIGHT` from 0 to 1.0 and `PSI_COUNT` of 2, 3 or 4, with the step that the specification gives; a smooth screen is defined by its change of slope from one entry to the next. `make screen-bound` derives them from the cycle model's timing with the largest rounding of the interpolators and the rotator added in full, runs every bound on the cycle model (at most 0.428 mrad between two sources) and shows that a slope of 72 at 2^15, which the earlier table allowed for any screen, gives 0.882 mrad there (excerpt runs/screen_bound.txt).
+
 ## Release 1.5
 
-Release 1.5 is tagged `v1.5` on the commit that records it; its figures come from commit 56d4cfa. Both levels sign off and every own check passes.
-
-- A core reset alone now clears each source's stored screen words and entries, and the screen SRAMs read in the first slot after the release, so the screen words from before the reset no longer reach the output. The bench run `reset_words` times the release and the enabling write from the clock edges it sees and fails on the RTL before the change (record runs/noumea_dle-route-6.rst).
-- The partition's timing views carry their derated setup and hold margins at all 440 inputs, and the top's flow, ECO and sign-off read them.
-- The flat runs read each level's sign-off SPEF of the corner being timed; the flat skew is 0.624 ns at slow on maximum RC.
-- The specification states the screen slope bound for the 0.5 mrad limit at each pierce rate, derived on the cycle model (`make screen-bound`), and the documents correct the screen access wait states, the sine and cosine bound, and five places that left the reader to guess.
+Release 1.5 is tagged `v1.5` (commit 135f369); its figures come from commit 56d4cfa. Its note, in short: a core reset alone clears each source's stored screen words and the screen SRAMs read in the first slot after the release (bench run `reset_words`); the partition's timing views carry their derated input margins; the flat runs read each level's sign-off SPEF of the corner being timed (flat skew 0.624 ns at slow); both levels signed off in one `make signoff` in a clean clone (`--release` 30 and 31 passed). Its screen slope table came from one alignment of the sources for each entry, missed worse ones, and was replaced in release 1.6.
 
 ## Release 1.4
 
@@ -81,6 +82,7 @@ Release 1.0 is tagged `v1.0` (commit 0d49ca0). Its note, as it stood: the partit
 ## Closed
 
 - Specification, interface, review table (rows R1 to R13, C1 to C5, D1 to D4 and G1 to G5) and reference model; RTL of both levels at full size, frozen at be5154e with listed changes after it, the last of them the screen memories' reset (3366567).
+- The specification's screen slope table: bounds that hold at every start position and slot phase, for `PLASMA_WEIGHT` from 0 to 1.0 and any `PSI_COUNT`, derived by `make screen-bound` (runs/screen_bound.txt).
 - The power grid: full-width north bars of both nets with Metal5 bridges, south bars to the channels, `u_source2` mirrored so that both south taps lie over SRAM columns. Flat maps at 1.25 times meet every drop share and current limit on the routed top.
 - The partition signs off (SIGNOFF PASS), with its leaves fed past the SRAMs (worst clock slew 25.8 ps at typical), diodes and antenna figures at its inputs, chains ending on registers that reset clears, timing views that match its routed clock arrival within 1 ps and carry its derated input margins, each written with its corner alone, and a scripted ECO stage that repairs the routed partition's last slew, capacitance and hold misses on sign-off's extraction and puts a diode at each SRAM input that the strict antenna deck would mark (records runs/dle_source-route-6.rst and runs/noumea_dle-route-5.rst).
 - The top signs off (SIGNOFF PASS). Its scripted timing ECO, on sign-off's own extraction, balances the clock tree across the hierarchy, repairs setup and hold in the func mode, puts a delay cell in front of each shift-mode hold miss that the func mode does not time, and a diode on each net from a partition to top gates, in rounds until no timing is worse than before it (records runs/noumea_dle-eco-2.rst, runs/noumea_dle-eco-3.rst, runs/noumea_dle-route-4.rst and runs/noumea_dle-route-6.rst).
@@ -99,7 +101,7 @@ Every sign-off check passes at both levels, so signoff/pending has no row. The o
 - With `PSI_COUNT` = 2, the cleared screen words never reach a port: the fixed RTL without their reset still passes every bench run, so only the read in the first slot after the release is held by a test. `reset_words` still relies on the bench's fixed clock phases for the slot that its cut plasma write takes (its failure on the RTL before the change does not), and that an access one `pclk` cycle before edge r+12 is refused was shown only in a scratch run.
 - The top's worst setup path, the register bridge's read select to its response register, has 0.108 ns of margin at slow, and the shift-mode hold at fast 0.019 ns. The epoch control's shadow-write gating net still crosses the band; registering it beside each bank remains an RTL change not made.
 - The strict deck still marks four gates at ratios of 200.4 to 200.9, above the kit's limit of 200 and within the 220 that the project allows; the partition ECO's SRAM-input figure is an estimate (OpenROAD's antenna check plus the SRAM LEF's pin figures), and other gates rest on OpenROAD's check and the strict count.
-- The screen slope bounds come from model runs over two kinds of screen and three plasma weights, not from a proof, and they use the whole phase limit.
+- The screen slope bounds are derived, not searched over every screen: the worst shape of each class is taken from the argument in tests/screen_bound.py, the geometric part is measured on the cycle model (which the bench compares with the RTL, not on the RTL itself), and the rotator's share is for a DC input of amplitude 30,000 only. They add every rounding in full and use the whole phase limit, so the polynomials must fit beside them.
 
 ## Building
 
@@ -117,4 +119,4 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make grid-rebuild` | the grid alone rebuilt on a routed top, to judge a grid change with `make ir-maps-flat` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, each read back |
 | `make cases`, `make cases-check` | regenerate tests/cases from the models, or compare |
-| `make screen-bound` | the largest screen slope at each pierce rate that keeps the phase limit, on the cycle model against the reference model (the specification's table), in build/screen_bound.txt |
+| `make screen-bound` | the largest screen slope at each pierce rate that keeps the phase limit at every start position and slot phase (the specification's table), derived from the cycle model's timing with the rounding added in full, each bound then run on the cycle model, and a run above the bound that must fail; in build/screen_bound.txt (30 s at 14 threads) |
