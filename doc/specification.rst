@@ -438,7 +438,7 @@ slope, in 2^-16 turn per entry, up to the bound in the table below. The
 bounds hold for ``PLASMA_WEIGHT`` from 0 to 1.0 and ``PSI_COUNT`` of 2, 3 or
 4, at every start position and slot phase, outside the holds after an epoch
 that moves a pierce point, with constant phase polynomials, a DC input of
-amplitude 30,000 and no APB access to a screen memory. The bound for any
+I = 30,000 and Q = 0 and no APB access to a screen memory. The bound for any
 screen is that of a screen whose slope turns at every entry, the worst case
 for a given slope. A smooth screen is one whose combined slope changes from
 one entry to the next by at most 2.45% of the bound (4 pi / 512, the largest

@@ -28,8 +28,8 @@ each cycle; the geometric part changes linearly between edges, so its extremes l
 screen term of one source depends on its own pierce point, its words and the fixed slot schedule
 only, so each source's largest and smallest error are taken over all the crossings, and the
 spread is the largest max(source i) - min(source j), i != j, as the bench's phase_error_mrad
-figure takes it. The rotator's worst error over all 2^20 phases, for a DC input of AMPLITUDE, is
-added too.
+figure takes it. The rotator's worst error over all 2^20 phases, for a DC input of I = AMPLITUDE
+and Q = 0, is added too.
 
 The shapes are the worst for their class. A source moving up that has passed the end of entry I
 by x, with its term held for h cycles of pierce motion r, is off by (M_I - M_I+1) x - M_I h r,
@@ -108,7 +108,7 @@ class IdlePartition:
 
 
 def rotation_error():
-    """Largest and smallest error of the rotated phase, in turns, for a DC input of AMPLITUDE.
+    """Largest and smallest error of the rotated phase, in turns, for a DC input of I = AMPLITUDE, Q = 0.
 
     The partition truncates the polynomial phase to 2^-20 turn before it adds the screen term,
     so the phase that reaches the table lies 0 to 2^-20 turn below the exact one."""
@@ -367,7 +367,7 @@ def main():
         sys.exit(1)
     low, high = rotation_error()
     rotation = (high - low) * MRAD_PER_TURN
-    log(f"rotator, DC input of {AMPLITUDE}: error {low * MRAD_PER_TURN:+.4f} to {high * MRAD_PER_TURN:+.4f} mrad "
+    log(f"rotator, DC input of I = {AMPLITUDE}, Q = 0: error {low * MRAD_PER_TURN:+.4f} to {high * MRAD_PER_TURN:+.4f} mrad "
         f"over all 2^20 phases, so {rotation:.4f} mrad between two sources, {time.time() - started:.0f} s")
     psi_counts = [int(text) for text in arguments.psi_counts.split(",")]
 

@@ -101,7 +101,7 @@ Every sign-off check passes at both levels, so signoff/pending has no row. The o
 - With `PSI_COUNT` = 2, the cleared screen words never reach a port: the fixed RTL without their reset still passes every bench run, so only the read in the first slot after the release is held by a test. `reset_words` still relies on the bench's fixed clock phases for the slot that its cut plasma write takes (its failure on the RTL before the change does not), and that an access one `pclk` cycle before edge r+12 is refused was shown only in a scratch run.
 - The top's worst setup path, the register bridge's read select to its response register, has 0.108 ns of margin at slow, and the shift-mode hold at fast 0.019 ns. The epoch control's shadow-write gating net still crosses the band; registering it beside each bank remains an RTL change not made.
 - The strict deck still marks four gates at ratios of 200.4 to 200.9, above the kit's limit of 200 and within the 220 that the project allows; the partition ECO's SRAM-input figure is an estimate (OpenROAD's antenna check plus the SRAM LEF's pin figures), and other gates rest on OpenROAD's check and the strict count.
-- The screen slope bounds are derived, not searched over every screen: the worst shape of each class is taken from the argument in tests/screen_bound.py, the geometric part is measured on the cycle model (which the bench compares with the RTL, not on the RTL itself), and the rotator's share is for a DC input of amplitude 30,000 only. They add every rounding in full and use the whole phase limit, so the polynomials must fit beside them.
+- The screen slope bounds are derived, not searched over every screen: the worst shape of each class is taken from the argument in tests/screen_bound.py, the geometric part is measured on the cycle model (which the bench compares with the RTL, not on the RTL itself), and the rotator's share is for a DC input of I = 30,000 and Q = 0 only. They add every rounding in full and use the whole phase limit, so the polynomials must fit beside them.
 
 ## Building
 
