@@ -46,7 +46,7 @@ Both levels sign off, and every own check passes, in one `make signoff THREADS=8
 
 ## Release 1.6
 
-Release 1.6 changes the specification's screen slope table, its tool and nothing else; the layout, sign-off and own-check figures are release 1.5's, from commit 56d4cfa. Both levels sign off and every own check passes.
+Release 1.6 is tagged `v1.6` on the commit that records it. It changes the specification's screen slope table, its tool and nothing else; the layout, sign-off and own-check figures are release 1.5's, from commit 56d4cfa. Both levels sign off and every own check passes.
 
 - The table's bounds hold at the worst start position and slot phase, for `PLASMA_WEIGHT` from 0 to 1.0 and `PSI_COUNT` of 2, 3 or 4, with the step that the specification gives; a smooth screen is defined by its change of slope from one entry to the next. `make screen-bound` derives them from the cycle model's timing with the largest rounding of the interpolators and the rotator added in full, runs every bound on the cycle model (at most 0.428 mrad between two sources) and shows that a slope of 72 at 2^15, which the earlier table allowed for any screen, gives 0.882 mrad there. The figures come from `make screen-bound` in a clean clone of 967b5f3 (excerpt runs/screen_bound.txt).
 
